@@ -80,7 +80,7 @@ def random_words(rng):
 # Cases
 
 def case_modulations(rng):
-    case = Case("modulations", "every serving and interferer modulation pair, every shift, illegal IMOD 3")
+    case = Case("modulations", "every serving and interferer modulation pair, every shift, illegal IMOD 3, minima one apart")
     pair = 0
     for smod in range(4):
         for imod in range(4):
@@ -89,6 +89,12 @@ def case_modulations(rng):
             case.set(index, model.register_from_cfg(smod, imod, shift, 0xFFFFF))
             case.segment(index, [channel_tone(rng, smod, imod) for _ in range(6)])
             pair += 1
+
+    # Add a tone whose bit 3 minima in the first two slot cycles are 1047051
+    # and 1047052. Its interferer lies 872 beyond the edge column, so only that
+    # column escapes the residual clip and the two metrics differ by one.
+    case.set(0, model.register_from_cfg(3, 2, 0, 0xFFFFF))
+    case.segment(0, [model.pack_tone((-1982, -190), (3144, 202), (547, 0), (0, 0), (-3411, 0), (1297, 0))])
     return case
 
 
