@@ -22,3 +22,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain flops at the floorplan, and the chains are stitched after global placement. The RTL only declares the scan ports and ties scan_out low."

@@ -1,0 +1,156 @@
+# Demapper build
+
+BLOCK ?= mld
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/$(BLOCK)
+LOGS := $(BUILD)/logs
+TIMING_DRIVEN ?= 1
+SIGNOFF_CORES ?= 6
+
+export BLOCK THREADS FLOW_HOME TIMING_DRIVEN
+export BUILD_DIR := $(BUILD)
+export TMPDIR ?= /tmp
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all model cases-check bench synth floorplan global-place scan place ci ci-place ci-bench ci-early \
+  check-pins check-floorplan scan-check reset-check picture clean FORCE
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+all: place
+
+# Reference model and its case files
+model:
+	cd model && python3 test_model.py
+
+cases-check:
+	python3 model/gen_cases.py --out $(BUILD)/cases
+	diff -r tests/cases $(BUILD)/cases
+	@echo "cases-check: committed cases equal the generator's output"
+
+# Testbench, coverage and mutants under sign-off
+bench:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/$(BLOCK).bench
+
+# Stage inputs
+RTL := $(sort $(wildcard rtl/*.sv))
+LIB := flow/lib/common.tcl flow/$(BLOCK)/setup.tcl
+SYNTH_INPUTS := $(RTL) design.json flow/lib/synth.tcl flow/$(BLOCK)/setup.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(LIB) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl \
+  flow/$(BLOCK)/floorplan.tcl flow/lib/pins.tcl flow/$(BLOCK)/pins.cfg flow/lib/pdn.tcl
+GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.odb $(LIB) flow/lib/global_place.tcl constraints/$(BLOCK)_func.sdc
+SCAN_INPUTS := $(BUILD)/global_place.odb $(LIB) flow/lib/scan.tcl flow/lib/scan_stitch.tcl
+PLACE_INPUTS := $(BUILD)/scan.odb $(LIB) flow/lib/place.tcl constraints/$(BLOCK)_func.sdc
+
+# Write a stage's stamp
+# The stamp holds the sha256 of the stage's inputs and its settings, and is
+# rewritten only when they change, so that a stage reruns on new content and
+# never on a new date alone.
+define stamp
+	@mkdir -p $(LOGS)
+	@{ sha256sum $(2); echo "threads $(THREADS) timing_driven $(TIMING_DRIVEN)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+synth: $(BUILD)/synth/$(BLOCK).v
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS))
+
+$(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth.stamp
+	mkdir -p $(BUILD)/synth
+	DESIGN=$(BLOCK) OUT=$(BUILD)/synth yosys -q -l $(LOGS)/synth.log -c flow/lib/synth.tcl
+
+# Floorplan, scan flops, macros, pins, taps and power grid
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth/$(BLOCK).v FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(OPENROAD) -log $(LOGS)/floorplan.log flow/lib/floorplan.tcl
+
+# Global placement
+global-place: $(BUILD)/global_place.odb
+
+$(BUILD)/global_place.stamp: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$@,$(GLOBAL_PLACE_INPUTS))
+
+$(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
+	$(OPENROAD) -log $(LOGS)/global_place.log flow/lib/global_place.tcl
+
+# Scan chains, stitched by location
+scan: $(BUILD)/scan.odb
+
+$(BUILD)/scan.stamp: $(BUILD)/global_place.odb FORCE
+	$(call stamp,$@,$(SCAN_INPUTS))
+
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(OPENROAD) -log $(LOGS)/scan.log flow/lib/scan.tcl
+
+# Repair and detailed placement
+place: $(BUILD)/place.odb
+
+$(BUILD)/place.stamp: $(BUILD)/scan.odb FORCE
+	$(call stamp,$@,$(PLACE_INPUTS))
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(OPENROAD) -log $(LOGS)/place.log flow/lib/place.tcl
+
+# Project checks on a placed design
+check-pins: $(BUILD)/place.odb
+	DESIGN_FILE=$< $(OPENROAD) scripts/check_pin_match.tcl
+
+check-floorplan: $(BUILD)/place.odb
+	FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# Shift through every chain of the stitched netlist
+scan-check: $(BUILD)/scan.odb
+	NETLIST=$(BUILD)/scan/$(BLOCK).v CHAINS=$(BUILD)/scan/chains.txt tclsh scripts/scan_shift.tcl
+
+# Four-state reset check on the RTL and the synthesized netlist
+reset-check: $(BUILD)/synth/$(BLOCK).v
+	tclsh scripts/reset_xcheck.tcl rtl
+	NETLIST=$(BUILD)/synth/$(BLOCK).v tclsh scripts/reset_xcheck.tcl netlist
+
+# Placement picture for the records
+picture: $(BUILD)/place.odb
+	echo "read_db $<; write_def $(BUILD)/place.def" > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl
+	python3 scripts/layout_png.py $(BUILD)/place.def $(BUILD)/place.png
+
+# What CI runs
+# The flow goes through global placement and scan stitching in a build folder
+# of its own, and fails on a name that matches nothing, an unconstrained
+# endpoint, an unconnected supply or an illegal macro. The shift constraints,
+# the pin match and the floorplan and scan targets are checked on the stitched
+# database, and the sign-off command's early run judges its constraints and taps.
+CI_BUILD := build/$(BLOCK)-ci
+
+ci-place:
+	$(MAKE) BUILD=$(CI_BUILD) TIMING_DRIVEN=0 scan
+	MODE=shift DATABASE=$(CI_BUILD)/scan.odb BUILD_DIR=$(CI_BUILD) $(OPENROAD) flow/lib/check_mode.tcl
+	DESIGN_FILE=$(CI_BUILD)/scan.odb $(OPENROAD) scripts/check_pin_match.tcl
+	FLOORPLAN_DB=$(CI_BUILD)/floorplan.odb PLACED_DB=$(CI_BUILD)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-early: ci-place
+	signoff run signoff/$(BLOCK).toml --early $(CI_BUILD)/scan.odb -j $(SIGNOFF_CORES)
+	$(MAKE) BUILD=$(CI_BUILD) scan-check reset-check
+
+ci-bench:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/$(BLOCK).ci
+
+ci: model cases-check
+	$(MAKE) -j2 ci-bench ci-early
+	@echo "ci: all checks passed"
+
+clean:
+	rm -rf $(BUILD) $(CI_BUILD)
+
+FORCE:
