@@ -4,7 +4,8 @@ Rumba-MLD design review
 The plan was reviewed before design work against the requirements alone, by
 reviewers who had no part in writing it. Each finding was shown with a
 concrete failing case, and the plan was changed as the table states. Testbench
-runs are named by their ``test=`` plusarg.
+runs are named by their ``test=`` plusarg, and flow runs by their record in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +84,9 @@ runs are named by their ``test=`` plusarg.
      - serious
      - About 22 levels (670 ps) for stages between regions, with a register at
        each end of the route.
-     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty,
-       within 5% of the period before RTL freeze (runs/)
+     - Run ``place-1`` at SS, with scan flops, clock gates, OCV, uncertainty
+       and ideal clocks. Its WNS of -2.2 ps is within the 45 ps (5% of the
+       period) allowed before RTL freeze.
    * - 9
      - Each abutted copy may use 1,151 ps inside an ``n_`` or ``s_`` path, so
        a pair needs 2,329 ps of a 1,808 ps period. The further claim that
@@ -95,7 +97,7 @@ runs are named by their ``test=`` plusarg.
        counted from the mean arrival with the register's own arrival.
        Registers sit at each edge, and the feed-through is buffered over
        logic.
-     - The project's port-budget script on the placed and the signed-off
+     - ``scripts/port_inside.tcl`` on the placed and the signed-off
        database
    * - 10
      - One clock tap at the lane centroid makes the route to the northwest
@@ -103,15 +105,15 @@ runs are named by their ``test=`` plusarg.
      - serious
      - A trunk with two delay-matched taps, east and west, and insertion
        estimated along the longest route.
-     - Clock tree run with the project's insertion and skew script over all
-       register and macro clock pins, at SS and FF
+     - Clock tree run, not yet done, which will measure insertion and skew
+       over all register and macro clock pins at SS and FF
    * - 11
      - The 90 ps window for ``cfg_clk`` port registers constrains nothing
        against the 80 ps skew limit.
      - minor
      - Covered by finding 9, whose check counts each port register's own
        arrival.
-     - As finding 9
+     - ``scripts/port_inside.tcl``, as finding 9
 
 A second review of the plan found three more cases. Their fixes changed the
 reset synchronizer, the block framing and the copy of the configuration, and
@@ -135,8 +137,11 @@ the plan carries them.
      - Both synchronizer flops have no asynchronous reset, so assertion and
        release are synchronized and the pins change only after a clock edge.
        The minimum reset length includes the two cycles of latency.
-     - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` at the
-       minimum length, and the four-state reset simulation
+     - A bench assertion in every run that handshake pins change only on
+       their clock's rising edge, seen to fail on a copy whose synchronizer
+       output follows the raw reset (run ``reset-pins``). Also
+       ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` at the
+       minimum length, and ``scripts/reset_xcheck.tcl``
    * - b
      - Allocations of 276 tones split 256 + 20, with one block per half, make
        the halves alternate. After the 60 cycles of a 20-tone half, the
@@ -146,7 +151,9 @@ the plan carries them.
      - A half holds several segments, with a table of 8 end addresses and
        configurations. It closes when full, at its eighth segment end, or
        after a segment end while the QR is idle.
-     - ``test=short`` with 276-tone allocations, ``test=workload``
+     - ``test=short`` with 276-tone allocations. A 96-tone half before a
+       256-tone half left a gap of 277 cycles, which gives L_qr = 53 cycles,
+       and every full half ran at 3.00 cycles a tone. Also ``test=workload``.
    * - c
      - A configuration write in the middle of a carrier changes its modulation
        partway through, because the set is copied at every 256-tone block.

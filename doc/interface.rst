@@ -174,7 +174,8 @@ taking tones once its buffers are full. No tone is lost.
 
 Every tone gives exactly one beat, and beats leave in the order in which their
 tones were taken. ``llr_last`` is high on the beat of a tone that came with
-``tone_last``.
+``tone_last``. When the instance is idle and ``llr_ready`` is high, the beat of
+a one-tone segment is sent 76 ``clk`` cycles after the tone is taken.
 
 LLR *b* of the tone is an 8-bit two's-complement value in bits
 ``[8b+7:8b]``, in the range -127 to 127. A positive value favours bit *b* = 0.
@@ -204,18 +205,20 @@ Address bits 13:12 count hops. An instance claims an address whose hop count is
 0. Any other value is forwarded on the ``s_`` side with the hop count
 decreased by one and every other bit, the data, the strobes and ``prot``
 unchanged. The four instances of a column therefore answer hop counts 0 to 3
-from the top. The response from below is passed north unchanged.
+from the top. The response from below is passed north unchanged. A claimed
+access ignores ``n_awprot`` and ``n_arprot``.
 
 In a claimed address, bits 11:2 select the register and bits 1:0 are ignored.
 A claimed address with bits 15:14 not zero gets DECERR (``2'b11``). Such a
-write has no effect, and such a read returns 0. Every other claimed access gets
-OKAY (``2'b00``). SLVERR is never returned.
+write has no effect, even at the offset of CAPTURE, and such a read returns 0.
+Every other claimed access gets OKAY (``2'b00``). SLVERR is never returned.
 
 Register map
 ~~~~~~~~~~~~
 
 Offsets are address bits 11:0. Reset values are those after ``cfg_rst_n``,
-except for TONES and BEATS, which ``rst_n`` clears.
+except for TONES and BEATS. These two are held in the ``clk`` domain, so
+``rst_n`` clears them and ``cfg_rst_n`` does not.
 
 =======  ===========  ======  ===========  =================================================
 Offset   Name         Access  Reset        Fields
@@ -252,8 +255,10 @@ to a bit clears it, and writing 0 leaves it.
 
 Access rules:
 
-* Byte strobes act on SET0 to SET3, IRQ_ENABLE and IRQ_STATUS. Only bytes whose
-  strobe is high are written or cleared.
+* Byte strobes act on SET0 to SET3. Only bytes whose strobe is high are
+  written.
+* IRQ_STATUS and IRQ_ENABLE have their fields in byte 0 and act on a write
+  only when ``wstrb[0]`` is high. The other strobe bits are ignored.
 * A write to CAPTURE acts whatever its data and strobes, even with
   ``wstrb = 0``. CAPTURE reads 0.
 * Writes to ID, STATUS, TONES and BEATS are ignored and get OKAY.
@@ -265,27 +270,42 @@ Transactions
 An instance holds at most one write and one read at a time. ``n_awready`` is
 low from the edge that takes AW until the edge of the B handshake, and
 ``n_wready`` likewise from the edge that takes W. ``n_arready`` is low from the
-edge that takes AR until the edge of the R handshake. Out of reset and with
-nothing outstanding, all three are high, so a request is taken on the first
-edge at which it is valid. Because the top instance behaves this way, the
-whole column carries one write and one read at a time, and responses return
-in request order.
+edge that takes AR until the edge of the R handshake. A channel reopens in the
+cycle after that handshake, so the next request can be taken on the following
+edge. Out of reset and with nothing outstanding, all three are high, so a
+request is taken on the first edge at which it is valid. Because the top
+instance behaves this way, the whole column carries one write and one read at
+a time, and responses return in request order.
 
 AW and W of a write can arrive in either order or on the same edge, with the
 same result. When W comes first, it is held until AW arrives and decides
-whether the write is claimed or forwarded. On the ``s_`` side, AW and W of a
-forwarded write can also be offered in either order.
+whether the write is claimed or forwarded. A forwarded write leaves only when
+both AW and W are held. ``s_awvalid`` and ``s_wvalid`` then rise together, and
+each falls after its own handshake, so the instance below can take them in
+either order.
 
 A claimed write executes on the edge after which ``n_bvalid`` rises, and the
 register holds the new value after that edge. A claimed read executes on the
 edge after which ``n_rvalid`` rises, and ``n_rdata`` is the value that the
-register held before that edge. Both responses rise between 1 and 4
-``cfg_clk`` cycles after the edge that takes the request (the later of AW and W
-for a write). A forwarded request appears on the ``s_`` side between 1 and 2
-cycles after it is taken, and a response taken on the ``s_`` side appears on
-the ``n_`` side between 1 and 2 cycles later. The exact counts are listed at the
-end of this document. Your testbench should not depend on them except where
-noted.
+register held before that edge. The response of a claimed request rises 1
+``cfg_clk`` cycle after the edge that takes it (the later of AW and W for a
+write).
+
+A forwarded request appears on the ``s_`` side 1 cycle after it is taken. A
+response taken on the ``s_`` side appears on the ``n_`` side 1 cycle later.
+``s_bready`` and ``s_rready`` are high whenever the slice holds no response,
+so each is low for one cycle after a response is taken. Each hop adds 4
+cycles to the latency of the instance below. With every instance idle, the
+response rises this many cycles after the instance takes the request:
+
+==========  ======================
+Hop count   Cycles to B or R valid
+==========  ======================
+0           1
+1           5
+2           9
+3           13
+==========  ======================
 
 Interrupts
 ----------
@@ -294,10 +314,11 @@ On every ``cfg_clk`` edge, ``s_irq`` is loaded with ``n_irq`` OR any bit of
 IRQ_STATUS AND IRQ_ENABLE. The column's interrupt is ``s_irq`` of the bottom
 instance.
 
-A bit of IRQ_STATUS is set on the first or second ``cfg_clk`` edge after the
-``clk`` edge of the beat that causes it. ``s_irq`` of the same instance rises
-one ``cfg_clk`` cycle after the bit is set, and the column's interrupt one more
-cycle for each instance below.
+Let *h* be the ``clk`` edge of the beat that sets a bit of IRQ_STATUS. The bit
+is set on the first ``cfg_clk`` edge after edge *h* + 1. That is edge *h* + 2
+when *h* is an aligned edge and *h* + 3 otherwise. ``s_irq`` of the same
+instance rises one ``cfg_clk`` cycle after the bit is set, and the column's
+interrupt one more cycle for each instance below.
 
 Deassertion takes one ``cfg_clk`` cycle per instance. Let *k* be the executing
 edge of the clearing write, the edge after which ``n_bvalid`` rises. If no
@@ -320,8 +341,9 @@ Counters
 --------
 
 The live counts of taken tones and sent beats run in the ``clk`` domain. A write
-to CAPTURE copies both on one ``clk`` edge *S*, the first or second aligned edge
-after the write executes. Handshakes on edge *S* and later are not in the copy.
+to CAPTURE copies both on one ``clk`` edge *S*, the first aligned edge after
+the write executes, which is the next ``cfg_clk`` edge. The copy holds every
+handshake before edge *S*. Handshakes on edge *S* and later are not in it.
 A read of TONES or BEATS issued after the B response of the CAPTURE write
 returns the new copy. STATUS.BUSY compares the live counts, not the copies.
 
@@ -340,12 +362,14 @@ Edge                   What happens
 after *E* + 1          Every ready and valid output of the domain is low.
 *E* + 2 to *R* + 1     The logic behind the ports is reset, one edge at a time.
 after *E* + 2          ``s_irq`` is low (``cfg_clk`` domain only).
-*R* + 2                Earliest edge at which a transfer can be taken.
+after *R* + 1          ``n_awready``, ``n_wready``, ``n_arready``, ``s_bready`` and
+                       ``s_rready`` are high (``cfg_clk`` domain).
+*R* + 2                Earliest edge at which an AXI request can be taken.
+after *R* + 2          ``tone_ready`` is high (``clk`` domain).
+*R* + 3                Earliest edge at which a tone can be taken.
 =====================  ==============================================================
 
-The readies come up within 4 cycles after *R* + 1 (``tone_ready``,
-``n_awready``, ``n_wready`` and ``n_arready``). No port takes a transfer while
-the logic behind it is in reset.
+No port takes a transfer while the logic behind it is in reset.
 
 The reset input must be sampled low on at least 4 consecutive edges of its own
 clock (*R* ≥ *E* + 4), ``rst_n`` on ``clk`` and ``cfg_rst_n`` on ``cfg_clk``.
@@ -427,21 +451,3 @@ resource.
      - Whether the copy is made is not defined. The live counts are not affected.
    * - ``tone_set`` changes inside a segment
      - Ignored.
-
-Figures to be measured
-----------------------
-
-The bounds above hold for the design. The exact figures below come from the
-RTL's measured behaviour and are needed only if a testbench checks them.
-
-* Claimed write and read response latency, within 1 to 4 ``cfg_clk`` cycles
-  (to be measured).
-* Forwarding latency of a request and of a response, within 1 to 2 cycles
-  each (to be measured).
-* Edge on which IRQ_STATUS is set after the beat, first or second
-  ``cfg_clk`` edge (to be measured).
-* Capture edge *S*, first or second aligned edge after CAPTURE executes
-  (to be measured).
-* Cycles from *R* + 1 to the rise of each ready, at most 4 (to be measured).
-* Cycles from the transfer of a one-tone segment to its beat, with the
-  instance idle and ``llr_ready`` high (to be measured).

@@ -5,9 +5,9 @@ Rumba-MLD is the modem's interference-aware max-log demapper, hardened as one
 ASAP7 macro that the modem die abuts four times in a column, one instance per
 downlink layer. Each instance covers its layer across up to three aggregated
 100 MHz carriers at 30 kHz spacing. It runs at 1105.92 MHz with 4 enumerator
-lanes, holds about 50,000 placed cells and six SRAM macros, and is signed off
-as one flat level named ``mld``. The ports and registers are specified in the
-interface document.
+lanes, contains about 129,000 standard cells and six SRAM macros on a die of
+252.666 × 189.540 µm, and is signed off as one flat level named ``mld``. The
+ports and registers are specified in the interface document.
 
 Data flow and units
 -------------------
@@ -46,10 +46,13 @@ Wrappers              ``mld_sram_256x128``,   The only modules that name kit cel
 ====================  ======================  ==================================================
 
 The sizing parameter is ``LANES``, legal from 3 to 6 and built at 4. A tone
-takes T = ⌈12 / LANES⌉ cycles in the demapper, so 4 lanes give T = 3. Note
-that 3 lanes (T = 4) leave only 0.5% against the workload below, and 6 lanes
-(T = 2) would need a QR at an initiation interval of 1, or factor writes that
-follow the demapper's reads address by address.
+takes T = ⌈12 / LANES⌉ cycles in the demapper, so 4 lanes give T = 3. Four is
+the smallest lane count that meets the rate of the workload below. With 3
+lanes (T = 4) the testbench workload measured 4,085 cycles per 1,000 tones
+against the limit of 4,018 (run ``lanes-3``), because the fill and QR latency
+of the first half come on top of 4 cycles a tone. Six lanes (T = 2) would
+need a QR at an initiation interval of 1, or factor writes that follow the
+demapper's reads address by address.
 
 Every SRAM output is registered before any logic, because the platform's
 views are typical only (218 ps clock to output, 50 ps setup and hold). SRAM
@@ -297,7 +300,9 @@ flight. The factor reader issues a tone only when, after counting the tones in
 flight, a FIFO entry is free, so the demapper pipeline never stalls. With
 ``llr_ready`` high, full rate needs a depth of at least ⌈L_loop / T⌉ entries,
 where L_loop is the cycles from issuing a tone to the return of its credit
-(``DM_LATENCY`` plus the FIFO's write and read).
+(``DM_LATENCY`` plus 4 cycles when the beat leaves at once). ``DM_LATENCY``
+is 8 + T + 2 = 13 cycles at 4 lanes, so L_loop is 17 cycles and the FIFO has
+⌈17 / 3⌉ = 6 entries, the output register included.
 
 Throughput
 ----------
@@ -307,25 +312,30 @@ carry 3 × 3,276 tones × 28,000 symbols/s = 275.18 Mtones/s, so the sustained
 rate must stay at or below 1105.92 / 275.18 = 4.018 cycles a tone.
 
 The QR reads a half of *n* tones in 2n cycles and needs L_qr more cycles
-(to be measured) until the factor half is full. It can start a half only when
-the demapper has started the previous one and freed a factor half. With
+until the factor half is full. L_qr is 54 cycles, the QR's latency from
+``qr_in_valid`` to ``qr_out_valid``. It can start a half only when the
+demapper has started the previous one and freed a factor half. With
 consecutive halves of n_k and n_(k+1) tones, the demapper runs without a gap
 when::
 
     2 n_(k+1) + L_qr <= T n_k
 
 Otherwise it waits 2 n_(k+1) + L_qr − T n_k cycles. For equal halves, the bound
-is n ≥ L_qr / (T − 2), which is n ≥ L_qr at T = 3. A short half followed by a
-full one needs n_k ≥ (512 + L_qr) / T.
+is n ≥ L_qr / (T − 2), which is n ≥ 54 at T = 3. A short half followed by a
+full one needs n_k ≥ (512 + L_qr) / T, which is 189 tones.
+
+The testbench's ``test=short`` run checks this. A 96-tone half followed by a
+256-tone half left a gap of 277 cycles, which gives L_qr = 53 cycles, one below
+the figure used here. Every full half of that run took 3.00 cycles a tone.
 
 A half closes short only by rule (b) or (c). Rule (c) needs the QR idle, which
 happens only when no closed half waits. The upstream has then fallen behind and
 sets the rate. While tones arrive faster than the demapper takes them, every
 half closes full unless eight segments end in it, and full halves keep the
-demapper busy as long as L_qr ≤ (T − 2) · 256 = 256 cycles. Segments of *s*
-tones close halves of about 8s tones by rule (b), which keeps full rate when
-8s ≥ L_qr / (T − 2). Mixed with full halves, they need 8s ≥ (512 + L_qr) / T,
-so s ≥ (512 + L_qr) / 24 at T = 3.
+demapper busy as long as L_qr ≤ (T − 2) · 256 = 256 cycles, which 54 cycles
+meets. Segments of *s* tones close halves of about 8s tones by rule (b), which
+keeps full rate when 8s ≥ L_qr / (T − 2). Mixed with full halves, they need
+8s ≥ (512 + L_qr) / T, so s ≥ (512 + L_qr) / 24 at T = 3, which is 24 tones.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +346,7 @@ so s ≥ (512 + L_qr) / 24 at T = 3.
    * - Three carriers of 3,276 tones, one segment each
      - 3.00
    * - Allocations of 276 tones split 256 + 20, one segment per half
-     - (1,280 + L_qr) / 276, at least 4.64
+     - (1,280 + 54) / 276 = 4.83
    * - Allocations of 276 tones split 256 + 20, shared halves
      - 3.00
 
@@ -345,8 +355,10 @@ In the three-carrier workload every half holds 256 tones, so the rate is T with
 cycles of demapping) is followed by one of 256 tones (512 + L_qr cycles of QR),
 and a pair of halves takes 768 + 512 + L_qr cycles for 276 tones. Shared
 halves put the 20 tones with the next allocation, so every half is full again.
-Both figures assume L_qr ≤ 256. The testbench workload prints
-``FIGURE cycles_per_ktone``, which must stay at or below 4,018.
+
+The testbench workload (``test=workload``) prints ``FIGURE cycles_per_ktone``,
+which must stay at or below 4,018. It measured 3,085. The 85 cycles per 1,000
+tones above 3,000 come from filling the first half and its QR latency.
 
 Clocks, resets and modes
 ------------------------
@@ -417,11 +429,20 @@ shift    both at 10 ns, in phase                 ``test_mode`` = 1,
 
 The design has full scan with 16 chains (``scan_in[15:0]``,
 ``scan_out[15:0]``). A chain holds flops of one clock domain only, so no
-lockup latch is needed, and chain lengths are balanced within 10%. With F flops
-in all, F_cfg of them on ``cfg_clk``, the ``cfg_clk`` domain gets
-round(16 F_cfg / F) chains and at least one. The synchronizer flops are plain
-flops and stay off the chains. The RTL ties ``scan_out`` to 0, and the flow
-inserts and stitches the chains.
+lockup latch is needed. With F flops in all, F_cfg of them on ``cfg_clk``, the
+``cfg_clk`` domain gets round(16 F_cfg / F) chains and at least one. The
+synchronizer flops are plain flops and stay off the chains. The RTL ties
+``scan_out`` to 0, and the flow inserts and stitches the chains.
+
+The first synthesis has 17,485 flops. Without the four synchronizer flops, F
+is 17,481 and F_cfg is 351. The formula gives 0 chains, so ``cfg_clk`` gets
+one chain of 351 flops, and the other 15 chains hold 1,142 flops each on
+``clk``.
+
+Chain lengths are balanced within 10% among the chains of each clock, not
+across the two clocks. This is a deviation from one balance over all 16
+chains. The ``cfg_clk`` chain is shorter because a chain holds one clock domain
+only and that domain has just 351 flops.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mld_clock_gate``, with the test
 enable tied to ``test_mode``. There is one gate for each lane, one for the QR
@@ -433,8 +454,7 @@ Floorplan
 ---------
 
 The die is a rectangle at 4:3 with 53% utilization, counting cells and macros.
-The first estimate is 16,000 µm² of cells and macros. The SRAMs take 7,020 µm²
-of it:
+The SRAMs take 7,022 µm²:
 
 ================  ===============  =====  ==========
 Macro             Size (µm)        Count  Area (µm²)
@@ -443,9 +463,20 @@ fakeram_256x128   16.72 × 84       4      5,618
 fakeram_256x64    16.72 × 42       2      1,404
 ================  ===============  =====  ==========
 
-The core area is 16,000 / 0.53 = 30,190 µm², which at 4:3 gives about
-200.6 × 150.5 µm. The outline is fixed from the first synthesis. A tone buffer
-column of 256x128 above 256x64 is 126 µm tall, which fits the 150.5 µm height.
+A first estimate of 16,000 µm² of cells and macros gave a core of
+16,000 / 0.53 = 30,190 µm², about 200.6 × 150.5 µm at 4:3. The outline is
+fixed from the first synthesis instead (run ``synth-1``). It has 128,627 cells,
+with 17,485 flops and 51 clock gates, in about 17,850 µm², so cells and SRAMs
+take about 24,870 µm² and the core needs 46,933 µm² at 53%. At 4:3, on whole
+rows and sites, the core is 250.506 × 187.380 µm, and with 1.08 µm on each
+side the die is 252.666 × 189.540 µm.
+
+The cell count is far above the 50,000 cells that the requirements estimate.
+ASAP7 cells are small (0.14 µm² on average here), so the area, not the count,
+sizes the die.
+
+A tone buffer column of 256x128 above 256x64 is 126 µm tall, which fits the
+187.4 µm core height.
 Two columns with a 12 µm channel between them take 45.4 µm of width, and the
 factor buffer pair takes the same width and 84 µm of height.
 
@@ -454,11 +485,11 @@ Pins per edge, with the room they have:
 ======  ======================================  ====  ==========
 Edge    Signals                                 Pins  Length (µm)
 ======  ======================================  ====  ==========
-West    ``tone_*``                              197   150.5
+West    ``tone_*``                              197   189.5
 West    clocks, resets, test and scan, south    38
-East    ``llr_*``                               67    150.5
-North   ``n_*``                                 121   200.6
-South   ``s_*``                                 121   200.6
+East    ``llr_*``                               67    189.5
+North   ``n_*``                                 121   252.7
+South   ``s_*``                                 121   252.7
 ======  ======================================  ====  ==========
 
 Data flows west to east through these regions:
@@ -532,10 +563,11 @@ Clock tree
 ----------
 
 Both clock pins sit at the south end of the west edge. Most flops are in the
-lanes and minimum trees, whose centre is about 230 µm from the pins by
-Manhattan distance, and the northeast corner is about 350 µm away. A single
-tap at the lane centroid would route the northwest sinks east and back, about
-420 µm, which does not fit in 350 ps.
+lanes and minimum trees. On the first outline of 200.6 × 150.5 µm, their
+centre was about 230 µm from the pins by Manhattan distance, and a single tap
+there would route the northwest sinks east and back, about 420 µm, which does
+not fit in 350 ps. The built die is 26% larger in each direction, and its
+northeast corner is about 442 µm from the pins.
 
 A planned trunk of large buffers on M6 and M7, at double width and spacing,
 runs from the ``clk`` pin to two taps matched in delay. The east tap is at the
@@ -568,10 +600,50 @@ rather than a feed on every strap.
 Measured results
 ----------------
 
-==========================  ==========
-Figure                      Result
-==========================  ==========
-Cell count                  see runs/
-Die                         see runs/
-Placed WNS at SS            see runs/
-==========================  ==========
+The runs are recorded in ``runs/``, and ``test=`` names a testbench run.
+Placement figures use ideal clocks and placement parasitics at SS with 5% OCV
+and 27 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Result
+     - Run
+   * - Cells after synthesis
+     - 128,627, with 17,485 flops and 51 clock gates
+     - ``synth-1``
+   * - Area after synthesis
+     - about 17,850 µm² of cells and 7,022 µm² of SRAM
+     - ``synth-1``
+   * - Die at 53% and 4:3
+     - 252.666 × 189.540 µm
+     - ``place-1``
+   * - Cycles per 1,000 tones, 4 lanes
+     - 3,085 (limit 4,018)
+     - ``test=workload``
+   * - Cycles per 1,000 tones, 3 lanes
+     - 4,085
+     - ``lanes-3``
+   * - L_qr from the gap after a short half
+     - 53 cycles
+     - ``test=short``
+   * - Scan chains
+     - 15 chains of 1,142 flops on ``clk``, one of 351 on ``cfg_clk``
+     - ``place-1``
+   * - Placed WNS at SS
+     - −2.2 ps
+     - ``place-1``
+   * - Placed TNS at SS
+     - −4.1 ps
+     - ``place-1``
+   * - Clock tree insertion and skew
+     - not yet run
+     -
+   * - Routed timing, DRC and IR drop
+     - not yet run
+     -
+   * - Sign-off
+     - not yet run
+     -

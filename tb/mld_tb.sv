@@ -201,6 +201,25 @@ module mld_tb;
     if (cycle > watchdog_cycles)
       fatal($sformatf("watchdog expired after %0d clk cycles", watchdog_cycles));
 
+  // Check that handshake pins move only on a rising edge of their clock. The reset inputs change
+  // between edges, so a pin that followed one of them without a clock edge fails here.
+  realtime clk_edge_time = 0;
+  realtime cfg_edge_time = 0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge cfg_clk)
+    cfg_edge_time = $realtime;
+
+  always @(tone_ready or llr_valid)
+    if ($realtime > 0 && $realtime != clk_edge_time)
+      fail("tone_ready or llr_valid changed between clk edges");
+
+  always @(n_awready or n_wready or n_bvalid or n_arready or n_rvalid or s_awvalid or s_wvalid or s_bready or s_arvalid or s_rready)
+    if ($realtime > 0 && $realtime != cfg_edge_time)
+      fail("an AXI ready or valid changed between cfg_clk edges");
+
   // Sample every port a quarter period after each falling clk edge, which is what the next
   // rising edge sees. The checks use only these samples, so that none of them depends on the
   // order of processes at a clock edge.
