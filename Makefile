@@ -15,8 +15,9 @@ export TMPDIR ?= /tmp
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model cases-check bench synth floorplan global-place scan place ci ci-place ci-bench ci-early \
-  check-pins check-floorplan scan-check reset-check picture clean FORCE
+.PHONY: all model cases-check bench synth floorplan global-place scan place cts route final gds ci ci-place \
+  ci-bench ci-early check-pins check-floorplan scan-check reset-check clock-check clock-check-final picture \
+  clean FORCE
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -45,6 +46,9 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/$(BLOCK).v $(LIB) flow/lib/floorplan.tcl flow
 GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.odb $(LIB) flow/lib/global_place.tcl constraints/$(BLOCK)_func.sdc
 SCAN_INPUTS := $(BUILD)/global_place.odb $(LIB) flow/lib/scan.tcl flow/lib/scan_stitch.tcl
 PLACE_INPUTS := $(BUILD)/scan.odb $(LIB) flow/lib/place.tcl constraints/$(BLOCK)_func.sdc
+CTS_INPUTS := $(BUILD)/place.odb $(LIB) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl constraints/$(BLOCK)_func.sdc
+ROUTE_INPUTS := $(BUILD)/cts.odb $(LIB) flow/lib/route.tcl constraints/$(BLOCK)_func.sdc
+FINAL_INPUTS := $(BUILD)/route.odb $(LIB) flow/lib/final.tcl constraints/$(BLOCK)_func.sdc
 
 # Write a stage's stamp
 # The stamp holds the sha256 of the stage's inputs and its settings, and is
@@ -52,7 +56,7 @@ PLACE_INPUTS := $(BUILD)/scan.odb $(LIB) flow/lib/place.tcl constraints/$(BLOCK)
 # never on a new date alone.
 define stamp
 	@mkdir -p $(LOGS)
-	@{ sha256sum $(2); echo "threads $(THREADS) timing_driven $(TIMING_DRIVEN)"; } > $(1).new
+	@{ sha256sum $(2); echo "threads $(THREADS) $(3)"; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
@@ -79,7 +83,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 global-place: $(BUILD)/global_place.odb
 
 $(BUILD)/global_place.stamp: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$@,$(GLOBAL_PLACE_INPUTS))
+	$(call stamp,$@,$(GLOBAL_PLACE_INPUTS),timing_driven $(TIMING_DRIVEN))
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	$(OPENROAD) -log $(LOGS)/global_place.log flow/lib/global_place.tcl
@@ -101,6 +105,44 @@ $(BUILD)/place.stamp: $(BUILD)/scan.odb FORCE
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) -log $(LOGS)/place.log flow/lib/place.tcl
+
+# Clock trunk, tree and timing repair
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,$@,$(CTS_INPUTS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(OPENROAD) -log $(LOGS)/cts.log flow/lib/cts.tcl
+
+# Global and detailed routing
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS))
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(OPENROAD) -log $(LOGS)/route.log flow/lib/route.tcl
+
+# Fill, final views and the GDS
+final: $(BUILD)/final/$(BLOCK).odb
+
+gds: $(BUILD)/final/$(BLOCK).gds
+
+$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$@,$(FINAL_INPUTS))
+
+$(BUILD)/final/$(BLOCK).odb: $(BUILD)/final.stamp
+	$(OPENROAD) -log $(LOGS)/final.log flow/lib/final.tcl
+
+$(BUILD)/final/$(BLOCK).gds: $(BUILD)/final/$(BLOCK).odb
+
+# Clock insertion, skew and slew, after the tree and on the final layout
+clock-check: $(BUILD)/cts.odb
+	DATABASE=$< $(OPENROAD) scripts/clock_check.tcl
+
+clock-check-final: $(BUILD)/final/$(BLOCK).odb
+	DATABASE=$< $(OPENROAD) scripts/clock_check.tcl
 
 # Project checks on a placed design
 check-pins: $(BUILD)/place.odb
@@ -140,7 +182,7 @@ ci-place:
 
 ci-early: ci-place
 	signoff run signoff/$(BLOCK).toml --early $(CI_BUILD)/scan.odb -j $(SIGNOFF_CORES)
-	$(MAKE) BUILD=$(CI_BUILD) scan-check reset-check
+	$(MAKE) BUILD=$(CI_BUILD) TIMING_DRIVEN=0 scan-check reset-check
 
 ci-bench:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
