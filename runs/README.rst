@@ -39,7 +39,7 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - \-
      - \-
    * - ``place-1``
-     - the commit that adds this record
+     - 0c4566d
      - detailed placement
      - -2.2
      - -4.1
@@ -49,4 +49,12 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 129,066
      - 47,891 die
 
-Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_.
+Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
+`reset-pins <reset-pins.rst>`_.
+
+The inside part of the ``n_`` and ``s_`` paths was measured on the database
+of ``place-1`` with ``scripts/port_inside.tcl``: the worst is 683.0 ps at
+``n_awready`` against 630 ps. The five ``n_`` ready and valid pins miss, all
+through the tree of ``cfg_rst_n_sync`` from the synchronizer at the southwest
+corner to the gates beside the north pins. Every data pin lies under 250 ps.
+This stays open in ``signoff/pending``.
