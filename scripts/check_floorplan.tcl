@@ -4,7 +4,7 @@ set floorplan_db $::env(FLOORPLAN_DB)
 set placed_db $::env(PLACED_DB)
 source flow/mld/setup.tcl
 
-# Targets of the specification
+# Targets, with lengths in nm, the database unit
 set target_utilization 0.53
 set target_aspect [expr {4.0 / 3.0}]
 set top_signal_level 7
