@@ -141,8 +141,13 @@ if {[info exists ::env(SPEF_DIR)] && [file exists $::env(SPEF_DIR)/$corner.spef]
   read_spef $::env(SPEF_DIR)/$corner.spef
   set parasitics "spef $::env(SPEF_DIR)/$corner.spef"
 } elseif {$routed} {
+
+  # Extract and read back
+  # The timer only sees extracted parasitics through a SPEF, so they make a round trip through one.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $report_dir/${mode}_$corner.spef
+  read_spef $report_dir/${mode}_$corner.spef
   set parasitics "extracted"
 } else {
   source $platform_dir/setRC.tcl

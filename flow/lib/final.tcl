@@ -18,10 +18,16 @@ proc count_taps {} {
 }
 
 # Fill every row
-# Only plain fillers go in after routing, since the decap cells' metal can break spacing to the wires.
-# Taps and endcaps stay where the floorplan put them.
+# Only plain fillers go in after routing, since the decap cells' metal can break spacing to the wires. The
+# placer fills each gap with the flavour of its neighbours, so every flavour's fillers are offered. Taps and
+# endcaps stay where the floorplan put them.
+set fillers {}
+foreach vt $vt_list {
+  set suffix [string map {VT ""} $vt]
+  lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
 set taps [count_taps]
-filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement -prefix FILLER_ $fillers
 check_placement
 if {[count_taps] != $taps} {
   fail "fill changed the taps ($taps before, [count_taps] after)"

@@ -36,11 +36,12 @@ proc report_slack {label} {
 # Route the clock trunks on M6 and M7
 # The global router gives every clock net one layer range, and the leaf nets belong on the lower layers. So
 # all nets are routed once with clocks held to M6 and M7, the trunks' guides are kept, and the trunks get
-# them back after the real pass.
+# them back after the real pass. That first pass overflows on M6 and M7 and is cut short, since only the
+# few trunk nets count.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M6-M7
 pin_access
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 2
 set trunk_guides {}
 foreach net $trunk_nets {
   foreach guide [$net getGuides] {
@@ -92,7 +93,7 @@ write_db $build_dir/route_global.odb
 
 # Route in detail
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -save_guide_updates -drc_report_iter_step 10 -verbose 1
+  -save_guide_updates -drc_report_iter_step 10 -verbose 1
 
 # Repair antennas
 # The kit's rules are checked after each pass, and jumpers to a higher layer mend what they find.
@@ -102,13 +103,18 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
   repair_antennas -jumper_only
-  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 }
 if {[check_antennas] > 0} {
   fail "antenna violations remain after repair"
 }
 
-# Check the result
-set markers [detailed_route_num_drvs]
-puts "route: $markers router violations"
+# Time the routed design
+# Extracted parasitics reach the timer only through a SPEF.
+puts "route: [detailed_route_num_drvs] router violations"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+report_slack "detailed route"
 finish_stage route $build_dir/route.odb

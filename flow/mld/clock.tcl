@@ -99,7 +99,7 @@ proc registers_below {net} {
     set inst [$iterm getInst]
     if {[is_gate $inst] || [is_repeater $inst]} {
       set next [output_net $inst]
-      if {$next ne "NULL" && $next ne ""} {
+      if {$next ne "NULL"} {
         lappend registers {*}[registers_below $next]
       }
     } else {
@@ -361,7 +361,67 @@ foreach inst [$db_block getInsts] {
 set tree_nets [lmap net $tree_nets {$net getName}]
 puts "Clock: trees below [llength $tree_nets] nets"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $tree_cell -root_buf $tree_cell \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Connect the gates that the tree builder cloned
+# The builder splits a gate whose registers lie far apart, but leaves each copy's clock pin open when the
+# gate's clock comes from a listed net. Each copy joins the gates' leaf net, below the same tap as the gate
+# that it was copied from, whose driver stands nearest to it.
+foreach inst [$db_block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![is_gate $inst] || [$clock_pin getNet] ne "NULL"} {
+    continue
+  }
+  set original [$db_block findInst [regsub {^clone_[0-9]+_} [$inst getName] ""]]
+  if {$original eq "NULL"} {
+    fail "clock: [$inst getName] has no clock and no original gate"
+  }
+  set net [[$original findITerm CLK] getNet]
+  while {[[[$net getFirstOutput] getInst] getName] ni $taps} {
+    set net [[input_of [[$net getFirstOutput] getInst]] getNet]
+  }
+  set leaves [list $net]
+  for {set i 0} {$i < [llength $leaves]} {incr i} {
+    foreach iterm [input_loads [lindex $leaves $i]] {
+      if {[is_repeater [$iterm getInst]] && [output_net [$iterm getInst]] ne "NULL"} {
+        lappend leaves [output_net [$iterm getInst]]
+      }
+    }
+  }
+  set best ""
+  set best_distance 1e9
+  foreach leaf $leaves {
+    set gates 0
+    foreach iterm [input_loads $leaf] {
+      if {[is_gate [$iterm getInst]]} {
+        incr gates
+      }
+    }
+    set driver_xy [iterm_xy [$leaf getFirstOutput]]
+    if {$gates > 0 && [distance $driver_xy [iterm_xy $clock_pin]] < $best_distance} {
+      set best $leaf
+      set best_distance [distance $driver_xy [iterm_xy $clock_pin]]
+    }
+  }
+  $clock_pin connect $best
+  puts [format "Clock: %s joins %s, %.1f um from its driver" [$inst getName] [$best getName] $best_distance]
+}
+
+# Drive each SRAM clock pin from beside it
+# The builder reaches the SRAMs' clock pins, on their far edges, by long wires whose slew slows the SRAMs'
+# clock to output. A buffer at each pin takes that wire, and the balance below sees the SRAM as a unit.
+foreach inst [$db_block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [get_property [get_pins [iterm_name $iterm]] is_register_clock]} {
+      set box [$iterm getBBox]
+      set point [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      add_buffer $tree_cell [$iterm getNet] [list $iterm] $point [$inst getName]_clock
+    }
+  }
+}
 
 # Find the balance units below a net
 # A unit is a gate's clock pin, with the registers behind it, or the registers that one leaf net drives
@@ -377,7 +437,7 @@ proc tree_units {net} {
 
       # Skip the tree builder's dummy loads, whose outputs are open
       set next [output_net $inst]
-      if {$next ne "NULL" && $next ne ""} {
+      if {$next ne "NULL"} {
         lappend units {*}[tree_units $next]
       }
     } else {
@@ -409,9 +469,10 @@ proc mean_arrival {iterms} {
 }
 
 # Balance the units of both clocks
-# Every unit is brought to the mean arrival of the latest one by a chain of small buffers. A unit that owns
-# its leaf net, apart from the tree builder's dummy loads, is delayed in front of the leaf driver, so that
-# each buffer drives one pin and adds a known step; a gate is delayed in front of its clock pin. The step
+# Every unit is brought to the mean arrival of the latest one by a chain of small buffers beside the pin
+# that it delays. A unit that owns its leaf net, apart from the tree builder's dummy loads, is delayed in
+# front of the leaf driver, so that each buffer drives one pin and adds a known step; a gate is delayed in
+# front of its clock pin. The step
 # differs by place, so each unit's own step is measured after its first buffers and the larger of it and
 # the median is used. A gap is only ever filled from below, because a unit that overshoots the latest
 # delays every other unit with it, so the units end within about one step of each other.
@@ -477,8 +538,7 @@ for {set round 0} {$round < 10} {incr round} {
       set pins [list [input_of $driver]]
       set net [[input_of $driver] getNet]
     }
-    set box [$driver getBBox]
-    set point [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set point [iterm_xy [lindex $pins 0]]
     for {set k 0} {$k < $count} {incr k} {
       set inst [add_buffer $delay_cell $net $pins $point clock_delay_$delay_count]
       set net [output_net $inst]
