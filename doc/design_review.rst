@@ -48,10 +48,10 @@ runs are named by their ``test=`` plusarg, and flow runs by their record in
        AXI readies stay high for one or two edges after the reset falls, and
        a transfer taken then is lost.
      - serious
-     - Every ready and valid pin is the AND of its flop and the synchronized
-       reset, beside the pin, so no port takes a transfer while the logic
-       behind it is in reset. The synchronizer itself was changed by case (a)
-       below.
+     - Every ready and valid pin comes straight from a flop beside the pin,
+       which is cleared one edge before the logic behind it is reset, so no
+       port takes a transfer while that logic is in reset. The synchronizer
+       itself was changed by case (a) below.
      - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both``, with
        the reset asserted in each cycle of a transfer
    * - 5
@@ -134,9 +134,10 @@ the plan carries them.
        middle of a cycle. The neighbour's flop can see a runt pulse or go
        metastable, and static timing does not check the assertion.
      - serious
-     - Both synchronizer flops have no asynchronous reset, so assertion and
+     - No synchronizer flop has an asynchronous reset, so assertion and
        release are synchronized and the pins change only after a clock edge.
-       The minimum reset length includes the two cycles of latency.
+       Both are delayed by three cycles, so a reset of the minimum length
+       still holds the logic in reset on 4 edges.
      - A bench assertion in every run that handshake pins change only on
        their clock's rising edge, seen to fail on a copy whose synchronizer
        output follows the raw reset (run ``reset-pins``). Also

@@ -83,10 +83,9 @@ s_irq         out   1      cfg_clk    south       Interrupt to the instance belo
 
 Every ready and valid output (``tone_ready``, ``llr_valid``, ``n_awready``,
 ``n_wready``, ``n_bvalid``, ``n_arready``, ``n_rvalid``, ``s_awvalid``,
-``s_wvalid``, ``s_bready``, ``s_arvalid``, ``s_rready``) is driven by a flop
-and the synchronized reset of its domain. None of them depends on an input in
-the same cycle, and each changes only after an edge of its clock. ``s_irq`` is
-a flop.
+``s_wvalid``, ``s_bready``, ``s_arvalid``, ``s_rready``) comes straight from a
+flop. None of them depends on an input in the same cycle, and each changes only
+after an edge of its clock. ``s_irq`` is a flop.
 
 At the ends of a column, tie ``n_irq`` of the top instance low and the ``s_``
 inputs of the bottom instance low. No request reaches the bottom instance's
@@ -350,7 +349,7 @@ returns the new copy. STATUS.BUSY compares the live counts, not the copies.
 Resets
 ------
 
-Each reset input passes through a two-flop synchronizer of its own clock with
+Each reset input passes through a three-flop synchronizer of its own clock with
 no asynchronous reset, so both its assertion and its release act on clock
 edges. For one domain, let *E* be the first edge of its clock that samples the
 reset input low, and *R* the first edge that samples it high again.
@@ -358,15 +357,15 @@ reset input low, and *R* the first edge that samples it high again.
 =====================  ==============================================================
 Edge                   What happens
 =====================  ==============================================================
-*E*, *E* + 1           Ports still work. A transfer on these edges is taken.
-after *E* + 1          Every ready and valid output of the domain is low.
-*E* + 2 to *R* + 1     The logic behind the ports is reset, one edge at a time.
-after *E* + 2          ``s_irq`` is low (``cfg_clk`` domain only).
-after *R* + 1          ``n_awready``, ``n_wready``, ``n_arready``, ``s_bready`` and
+*E* to *E* + 2         Ports still work. A transfer on these edges is taken.
+after *E* + 2          Every ready and valid output of the domain is low.
+*E* + 3 to *R* + 2     The logic behind the ports is reset, one edge at a time.
+after *E* + 3          ``s_irq`` is low (``cfg_clk`` domain only).
+after *R* + 2          ``n_awready``, ``n_wready``, ``n_arready``, ``s_bready`` and
                        ``s_rready`` are high (``cfg_clk`` domain).
-*R* + 2                Earliest edge at which an AXI request can be taken.
-after *R* + 2          ``tone_ready`` is high (``clk`` domain).
-*R* + 3                Earliest edge at which a tone can be taken.
+*R* + 3                Earliest edge at which an AXI request can be taken.
+after *R* + 3          ``tone_ready`` is high (``clk`` domain).
+*R* + 4                Earliest edge at which a tone can be taken.
 =====================  ==============================================================
 
 No port takes a transfer while the logic behind it is in reset.
@@ -374,11 +373,11 @@ No port takes a transfer while the logic behind it is in reset.
 The reset input must be sampled low on at least 4 consecutive edges of its own
 clock (*R* ≥ *E* + 4), ``rst_n`` on ``clk`` and ``cfg_rst_n`` on ``cfg_clk``.
 Both clocks must run during the reset. At this length the logic is held in
-reset on edges *E* + 2 to *E* + 5. One reset edge clears every flop, and the
+reset on edges *E* + 3 to *E* + 6. One reset edge clears every flop, and the
 others cover a whole ``cfg_clk`` cycle for the ``clk`` domain's phase and
 event flops. If you drive a reset input from logic that is not synchronous to
 its clock, hold it low for 5 cycles, because the first sample can go either
-way. Until the first reset after power up reaches edge *E* + 1, every output is
+way. Until the first reset after power up reaches edge *E* + 2, every output is
 unknown.
 
 Reset of the ``clk`` domain alone
@@ -386,10 +385,10 @@ Reset of the ``clk`` domain alone
 
 ``rst_n`` can be asserted alone in any instance.
 
-* Every tone taken on or before edge *E* + 1 whose beat has not been sent by
-  edge *E* + 1 is discarded. This includes tones in the input buffer, the tone
+* Every tone taken on or before edge *E* + 2 whose beat has not been sent by
+  edge *E* + 2 is discarded. This includes tones in the input buffer, the tone
   buffer, the preprocessor, the factor buffer, the lanes and the output buffer.
-* ``tone_ready`` and ``llr_valid`` fall after *E* + 1, even in the middle of an
+* ``tone_ready`` and ``llr_valid`` fall after *E* + 2, even in the middle of an
   offered beat.
 * The live counts and the TONES and BEATS copies clear to 0, so STATUS.BUSY
   reads 0.
@@ -397,8 +396,8 @@ Reset of the ``clk`` domain alone
   again.
 * Registers, IRQ_STATUS and IRQ_ENABLE keep their values, and the AXI slave
   and the interrupt chain keep working.
-* For a beat sent on edge *E* or *E* + 1, whether its LAST or MODERR bit is set
-  is not defined. Every earlier beat sets its bit.
+* For a beat sent on edge *E*, *E* + 1 or *E* + 2, whether its LAST or MODERR
+  bit is set is not defined. Every earlier beat sets its bit.
 * A CAPTURE that reaches the ``clk`` domain while it is in reset has no effect.
 
 Reset of the ``cfg_clk`` domain
@@ -411,12 +410,12 @@ master and your model of the instance below with it.
 * Every register returns to its reset value, except TONES and BEATS.
 * The AXI slave and both register slices drop any transaction in progress.
   No response is sent for it.
-* IRQ_STATUS and IRQ_ENABLE clear, and ``s_irq`` falls after *E* + 2.
+* IRQ_STATUS and IRQ_ENABLE clear, and ``s_irq`` falls after *E* + 3.
 * The ``clk`` domain keeps running. Segments that have already copied their set
-  keep the copy. From edge *E* + 2 on, the sets hold 0xFFFFF000 until you write
+  keep the copy. From edge *E* + 3 on, the sets hold 0xFFFFF000 until you write
   them, and a segment that starts in that time copies this value.
 * Beats sent while the domain is in reset set no IRQ_STATUS bit. For a beat sent
-  in the last ``cfg_clk`` cycle before *R* + 2, whether it sets its bit is not
+  in the last ``cfg_clk`` cycle before *R* + 3, whether it sets its bit is not
   defined.
 
 Requests that meet

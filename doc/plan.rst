@@ -394,21 +394,23 @@ every ``clk`` cycle that ends on a ``cfg_clk`` edge.
   the captured copy.
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
-Each passes through ``mld_reset_sync``, two plain flops without asynchronous
+Each passes through ``mld_reset_sync``, three plain flops without asynchronous
 reset, so both assertion and release are synchronized to the domain's clock. An
 asynchronous assertion would reach the ready and valid pins of a running
 neighbour in the middle of a cycle, where static timing does not see it. Every
-other flop takes the synchronized reset synchronously, or has no reset when a
-valid bit qualifies it. Each ready and valid output is the AND of its flop and
-the synchronized reset, placed beside the pin, so it changes only after a clock
-edge.
+other flop takes the synchronized reset (``rst_n_sync``, the third stage)
+synchronously, or has no reset when a valid bit qualifies it. Each ready and
+valid output comes straight from a flop placed beside the pin, so it changes
+only after a clock edge. The second stage (``rst_n_next``) clears these flops
+one edge ahead of the synchronized reset.
 
-The synchronized reset falls on the second edge that samples the input low,
-and the pins fall with it. A reset must be sampled low on at least 4 edges of
-its own clock. The synchronizer delays both the fall and the rise by 2 edges,
-so the logic behind the pins is then held in reset on 4 edges, which covers
-one full ``cfg_clk`` cycle of the ``clk`` domain's phase and event flops. The port behaviour in and after
-reset is given in the interface document, section Resets.
+The synchronized reset falls on the third edge that samples the input low, and
+the pins fall on the same edge. A reset must be sampled low on at least 4 edges
+of its own clock. The synchronizer delays both the fall and the rise by 3
+edges, so the logic behind the pins is then held in reset on 4 edges, which
+covers one full ``cfg_clk`` cycle of the ``clk`` domain's phase and event
+flops. The port behaviour in and after reset is given in the interface
+document, section Resets.
 
 ``rst_n`` can be asserted alone in any instance, because the ``clk`` domain
 holds no transaction with another instance. It discards every tone in flight
@@ -434,10 +436,11 @@ lockup latch is needed. With F flops in all, F_cfg of them on ``cfg_clk``, the
 synchronizer flops are plain flops and stay off the chains. The RTL ties
 ``scan_out`` to 0, and the flow inserts and stitches the chains.
 
-The first synthesis has 17,485 flops. Without the four synchronizer flops, F
-is 17,481 and F_cfg is 351. The formula gives 0 chains, so ``cfg_clk`` gets
-one chain of 351 flops, and the other 15 chains hold 1,142 flops each on
-``clk``.
+The first synthesis has 17,485 flops, with two stages in each synchronizer.
+The third stages add two flops and no others, so six synchronizer flops are
+kept off the chains. Without them, F is 17,481 and F_cfg is 351. The formula
+gives 0 chains, so ``cfg_clk`` gets one chain of 351 flops, and the other 15
+chains hold 1,142 flops each on ``clk``.
 
 Chain lengths are balanced within 10% among the chains of each clock, not
 across the two clocks. This is a deviation from one balance over all 16

@@ -72,18 +72,22 @@ module mld #(
   assign scan_out = '0;
 
   // reset synchronizers
+  logic rst_n_next;
   logic rst_n_sync;
+  logic cfg_rst_n_next;
   logic cfg_rst_n_sync;
 
   mld_reset_sync u_rst_sync (
     .clk       (clk),
     .rst_n     (rst_n),
+    .rst_n_next(rst_n_next),
     .rst_n_sync(rst_n_sync)
   );
 
   mld_reset_sync u_cfg_rst_sync (
     .clk       (cfg_clk),
     .rst_n     (cfg_rst_n),
+    .rst_n_next(cfg_rst_n_next),
     .rst_n_sync(cfg_rst_n_sync)
   );
 
@@ -144,6 +148,7 @@ module mld #(
 
   mld_axi_slave u_axi_slave (
     .cfg_clk         (cfg_clk),
+    .cfg_rst_n_next  (cfg_rst_n_next),
     .cfg_rst_n_sync  (cfg_rst_n_sync),
     .n_awvalid       (n_awvalid),
     .n_awready       (n_awready),
@@ -190,6 +195,7 @@ module mld #(
 
   mld_axi_slice u_axi_slice (
     .cfg_clk       (cfg_clk),
+    .cfg_rst_n_next(cfg_rst_n_next),
     .cfg_rst_n_sync(cfg_rst_n_sync),
     .forward_write (forward_write),
     .forward_awaddr(forward_awaddr),
@@ -278,6 +284,7 @@ module mld #(
 
   mld_tone_in u_tone_in (
     .clk         (clk),
+    .rst_n_next  (rst_n_next),
     .rst_n_sync  (rst_n_sync),
     .test_mode   (test_mode),
     .tone_valid  (tone_valid),
@@ -342,6 +349,7 @@ module mld #(
     .CYCLES_PER_TONE(CYCLES_PER_TONE)
   ) u_llr_out (
     .clk          (clk),
+    .rst_n_next   (rst_n_next),
     .rst_n_sync   (rst_n_sync),
     .test_mode    (test_mode),
     .dm_out_valid (dm_out_valid),

@@ -2,6 +2,7 @@
 
 module mld_axi_slave (
   input  logic        cfg_clk,
+  input  logic        cfg_rst_n_next,
   input  logic        cfg_rst_n_sync,
 
   input  logic        n_awvalid,
@@ -161,6 +162,14 @@ module mld_axi_slave (
         wready_q  <= 1'b1;
       end
     end
+
+    // Close the pin flops one edge ahead of the logic's reset. They then drive
+    // their pins directly and equal the old flop-and-reset gating in every cycle.
+    if (!cfg_rst_n_next) begin
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      bvalid_q  <= 1'b0;
+    end
   end
 
   // decode the held read
@@ -210,6 +219,12 @@ module mld_axi_slave (
         arready_q <= 1'b1;
       end
     end
+
+    // close the pin flops ahead of reset
+    if (!cfg_rst_n_next) begin
+      arready_q <= 1'b0;
+      rvalid_q  <= 1'b0;
+    end
   end
 
   // read data register
@@ -222,12 +237,12 @@ module mld_axi_slave (
   end
 
   // drive the north pins from flops
-  assign n_awready = awready_q & cfg_rst_n_sync;
-  assign n_wready  = wready_q & cfg_rst_n_sync;
-  assign n_bvalid  = bvalid_q & cfg_rst_n_sync;
+  assign n_awready = awready_q;
+  assign n_wready  = wready_q;
+  assign n_bvalid  = bvalid_q;
   assign n_bresp   = bresp_q;
-  assign n_arready = arready_q & cfg_rst_n_sync;
-  assign n_rvalid  = rvalid_q & cfg_rst_n_sync;
+  assign n_arready = arready_q;
+  assign n_rvalid  = rvalid_q;
   assign n_rdata   = rdata_q;
   assign n_rresp   = rresp_q;
 

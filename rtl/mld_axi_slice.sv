@@ -2,6 +2,7 @@
 
 module mld_axi_slice (
   input  logic        cfg_clk,
+  input  logic        cfg_rst_n_next,
   input  logic        cfg_rst_n_sync,
 
   input  logic        forward_write,
@@ -124,6 +125,16 @@ module mld_axi_slice (
         rready_q <= 1'b1;
       end
     end
+
+    // Close the pin flops one edge ahead of the logic's reset, so that each
+    // pin comes straight from its flop.
+    if (!cfg_rst_n_next) begin
+      awvalid_q <= 1'b0;
+      wvalid_q  <= 1'b0;
+      bready_q  <= 1'b0;
+      arvalid_q <= 1'b0;
+      rready_q  <= 1'b0;
+    end
   end
 
   assign forward_bvalid = !bready_q;
@@ -133,16 +144,16 @@ module mld_axi_slice (
   assign forward_rresp  = rresp_q;
 
   // drive the south pins from flops
-  assign s_awvalid = awvalid_q & cfg_rst_n_sync;
+  assign s_awvalid = awvalid_q;
   assign s_awaddr  = awaddr_q;
   assign s_awprot  = awprot_q;
-  assign s_wvalid  = wvalid_q & cfg_rst_n_sync;
+  assign s_wvalid  = wvalid_q;
   assign s_wdata   = wdata_q;
   assign s_wstrb   = wstrb_q;
-  assign s_bready  = bready_q & cfg_rst_n_sync;
-  assign s_arvalid = arvalid_q & cfg_rst_n_sync;
+  assign s_bready  = bready_q;
+  assign s_arvalid = arvalid_q;
   assign s_araddr  = araddr_q;
   assign s_arprot  = arprot_q;
-  assign s_rready  = rready_q & cfg_rst_n_sync;
+  assign s_rready  = rready_q;
 
 endmodule

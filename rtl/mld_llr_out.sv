@@ -5,6 +5,7 @@ module mld_llr_out #(
   parameter int CYCLES_PER_TONE = 3
 ) (
   input  logic        clk,
+  input  logic        rst_n_next,
   input  logic        rst_n_sync,
   input  logic        test_mode,
 
@@ -50,7 +51,7 @@ module mld_llr_out #(
   logic [65:0]          head;
 
   // decode handshakes and moves
-  assign llr_valid = out_valid & rst_n_sync;
+  assign llr_valid = out_valid;
   assign pop = llr_valid & llr_ready;
   assign out_free = !out_valid | pop;
   assign from_array = out_free & (count != '0);
@@ -132,6 +133,12 @@ module mld_llr_out #(
       event_beat <= pop;
       event_last <= pop & llr_last;
       event_moderr <= pop & out_moderr;
+    end
+
+    // Close the pin flop one edge ahead of the logic's reset, so that the
+    // pin comes straight from it.
+    if (!rst_n_next) begin
+      out_valid <= 1'b0;
     end
   end
 

@@ -2,6 +2,7 @@
 
 module mld_tone_in (
   input  logic         clk,
+  input  logic         rst_n_next,
   input  logic         rst_n_sync,
   input  logic         test_mode,
 
@@ -35,7 +36,7 @@ module mld_tone_in (
   logic [26:0]  entry_cfg [2];
 
   // decode the handshakes
-  assign tone_ready = ready_q & rst_n_sync;
+  assign tone_ready = ready_q;
   assign push = tone_valid & tone_ready;
   assign pop = stream_valid & stream_ready;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
@@ -93,6 +94,12 @@ module mld_tone_in (
         first_tone <= tone_last;
       end
       event_tone <= push;
+    end
+
+    // Close the pin flop one edge ahead of the logic's reset, so that the
+    // pin comes straight from it.
+    if (!rst_n_next) begin
+      ready_q <= 1'b0;
     end
   end
 

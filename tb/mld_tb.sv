@@ -345,9 +345,10 @@ module mld_tb;
 
   // Check the clk domain
 
-  // Model the reset synchronizer; sync2 low means the logic is in reset
+  // Model the reset synchronizer; sync3 low means the logic is in reset
   bit clk_sync1 = 1;
   bit clk_sync2 = 1;
+  bit clk_sync3 = 1;
   bit clk_judging = 0;
   longint clk_release_edge = -1;
   longint last_clk_reset_edge = -1;
@@ -405,7 +406,7 @@ module mld_tb;
     beat_item_t item;
     irq_event_t event_item;
 
-    in_reset = !clk_sync2;
+    in_reset = !clk_sync3;
     tone_handshake = 0;
     beat_handshake = 0;
 
@@ -422,11 +423,11 @@ module mld_tb;
         // Check readiness after release
         if (!tone_ready_up && seen_tone_ready) begin
           tone_ready_up = 1;
-          if (int'(cycle - clk_release_edge - 2) > tone_ready_rise)
-            tone_ready_rise = int'(cycle - clk_release_edge - 2);
+          if (int'(cycle - clk_release_edge - 3) > tone_ready_rise)
+            tone_ready_rise = int'(cycle - clk_release_edge - 3);
         end
-        if (!tone_ready_up && cycle - clk_release_edge >= 6)
-          fail("tone_ready did not rise within 4 cycles after R + 1 of rst_n");
+        if (!tone_ready_up && cycle - clk_release_edge >= 7)
+          fail("tone_ready did not rise within 4 cycles after R + 2 of rst_n");
 
         // Check stream rules
         if (llr_waiting && (!seen_llr_valid || seen_llr_data !== llr_held_data || seen_llr_last !== llr_held_last))
@@ -465,8 +466,8 @@ module mld_tb;
               event_item.first = seen_aligned ? cycle + 2 : cycle + 1;
               event_item.second = event_item.first + 2;
               event_item.bits = {item.moderr, item.last};
-              // Beats on E and E + 1 of rst_n may or may not set their bit
-              event_item.certain = seen_rst_n && clk_sync1;
+              // Beats on E to E + 2 of rst_n may or may not set their bit
+              event_item.certain = seen_rst_n && clk_sync1 && clk_sync2;
               if (seen_aligned && irq_delay_aligned >= 0) begin
                 event_item.first = cycle + irq_delay_aligned;
                 event_item.second = event_item.first;
@@ -493,9 +494,10 @@ module mld_tb;
     tone_held_data = seen_tone_data;
 
     // Update the synchronizer model
+    clk_sync3 = clk_sync2;
     clk_sync2 = clk_sync1;
     clk_sync1 = seen_rst_n;
-    if (!clk_sync2) begin
+    if (!clk_sync3) begin
       clk_judging = 1;
       beats_discarded += expected.size();
       expected.delete();
@@ -512,7 +514,7 @@ module mld_tb;
       old_copy_beats = copy_beats;
       clk_release_edge = -1;
     end else if (in_reset) begin
-      clk_release_edge = cycle - 1;
+      clk_release_edge = cycle - 2;
       last_clk_reset_edge = cycle;
     end
 
@@ -525,6 +527,7 @@ module mld_tb;
 
   bit cfg_sync1 = 1;
   bit cfg_sync2 = 1;
+  bit cfg_sync3 = 1;
   bit cfg_in_reset_before = 0;
   bit cfg_model_ready = 0;
   longint cfg_release_edge = -1;
@@ -908,7 +911,7 @@ module mld_tb;
     int latency;
     longint c;
 
-    in_reset = !cfg_sync2;
+    in_reset = !cfg_sync3;
     c = cycle - 2;
 
     if (cfg_judging) begin
@@ -940,16 +943,16 @@ module mld_tb;
           cfg_ready_up[1] = 1;
         if (seen_n_arready || ar_handshake || ar_open)
           cfg_ready_up[2] = 1;
-        if (cfg_ready_up == 3'b111 && cfg_release_edge >= 0 && cycle - cfg_release_edge <= 12 && !aw_open &&
+        if (cfg_ready_up == 3'b111 && cfg_release_edge >= 0 && cycle - cfg_release_edge <= 14 && !aw_open &&
             !w_open && !ar_open && seen_n_awready && seen_n_wready && seen_n_arready) begin
-          latency = int'((cycle - cfg_release_edge - 4) / 2);
+          latency = int'((cycle - cfg_release_edge - 6) / 2);
           if (latency > axi_ready_rise)
             axi_ready_rise = latency;
           cfg_release_edge = -100;
         end
         if (cfg_ready_up != 3'b111) begin
-          if (cycle - cfg_release_edge >= 12)
-            fail($sformatf("AXI readies (%b) did not rise within 4 cfg_clk cycles after R + 1 of cfg_rst_n", cfg_ready_up));
+          if (cycle - cfg_release_edge >= 14)
+            fail($sformatf("AXI readies (%b) did not rise within 4 cfg_clk cycles after R + 2 of cfg_rst_n", cfg_ready_up));
         end else begin
           if (seen_n_awready == aw_open)
             fail($sformatf("n_awready is %0d with %s write address outstanding", seen_n_awready, aw_open ? "a" : "no"));
@@ -1136,9 +1139,10 @@ module mld_tb;
 
     // Update the synchronizer model
     cfg_in_reset_before = in_reset && cfg_judging;
+    cfg_sync3 = cfg_sync2;
     cfg_sync2 = cfg_sync1;
     cfg_sync1 = seen_cfg_rst_n;
-    if (!cfg_sync2) begin
+    if (!cfg_sync3) begin
       if (!cfg_judging)
         previous_n_irq = seen_n_irq;
       if (!in_reset && aw_open && w_open && !b_risen && claimed(aw_address) && !decode_error(aw_address) &&
@@ -1166,7 +1170,7 @@ module mld_tb;
       cfg_ready_up = 3'b000;
       cfg_release_edge = -1;
     end else if (in_reset) begin
-      cfg_release_edge = cycle - 2;
+      cfg_release_edge = cycle - 4;
     end
   endtask
 
@@ -1993,7 +1997,7 @@ module mld_tb;
     next_item = 1;
 
     note($sformatf("rst_n for 4 cycles at each of %0d offsets around a one-tone segment", span + 4));
-    for (int offset = -4; offset < span; offset++) begin
+    for (int offset = -5; offset < span - 1; offset++) begin
       wait_idle();
       reg_write(CAPTURE_OFFSET, 32'h0);
       tone_edge = cycle + 8;
@@ -2086,11 +2090,12 @@ module mld_tb;
         begin
           repeat (offset) @(negedge clk);
           cfg_rst_n = 1'b0;
-          repeat (7) @(negedge clk);
+          repeat (8) @(negedge clk);
+
+          // Offer the tones in the last low cycle, which is after the sets have reset
           if (offset % 2 == 1)
             for (int i = 0; i < 4; i++)
               push_tone(plain_items[(offset + i) % plain_items.size()], 2, i == 3);
-          @(negedge clk);
           cfg_rst_n = 1'b1;
         end
       join
@@ -2115,11 +2120,11 @@ module mld_tb;
 
     note("cfg_rst_n at each offset around a LAST event");
     reg_write(IRQ_ENABLE_OFFSET, 32'h3);
-    for (int offset = -8; offset <= 8; offset++) begin
+    for (int offset = -10; offset <= 6; offset++) begin
       write_case_sets(items);
       reg_write(IRQ_ENABLE_OFFSET, 32'h3);
       clear_irq();
-      hold_beat(items[(offset + 8) % items.size()], int'(items[(offset + 8) % items.size()].set_index));
+      hold_beat(items[(offset + 10) % items.size()], int'(items[(offset + 10) % items.size()].set_index));
       beat_edge = cycle + 12;
       fork
         release_beats(beat_edge, 1);
@@ -2132,7 +2137,7 @@ module mld_tb;
       wait_idle();
       reg_read(IRQ_STATUS_OFFSET, value);
       write_case_sets(items);
-      hold_beat(items[offset + 9], int'(items[offset + 9].set_index));
+      hold_beat(items[offset + 11], int'(items[offset + 11].set_index));
       llr_mode = 0;
       wait_idle();
       reg_read(IRQ_STATUS_OFFSET, value);
@@ -2697,7 +2702,7 @@ module mld_tb;
     note($sformatf("%0d tones, %0d beats checked; write response %0d..%0d, read response %0d..%0d cfg_clk cycles",
                    tones_total, beats_total, write_latency_min, write_latency_max, read_latency_min, read_latency_max));
     if (tone_ready_rise >= 0 || axi_ready_rise >= 0)
-      note($sformatf("readies rose %0d clk cycles (tone_ready) and %0d cfg_clk cycles (AXI) after R + 1",
+      note($sformatf("readies rose %0d clk cycles (tone_ready) and %0d cfg_clk cycles (AXI) after R + 2",
                      tone_ready_rise, axi_ready_rise));
     if (errors == 0)
       $display("BENCH PASS");
