@@ -426,8 +426,12 @@ module mld_tb;
           if (int'(cycle - clk_release_edge - 3) > tone_ready_rise)
             tone_ready_rise = int'(cycle - clk_release_edge - 3);
         end
-        if (!tone_ready_up && cycle - clk_release_edge >= 7)
-          fail("tone_ready did not rise within 4 cycles after R + 2 of rst_n");
+
+        // Check the edges around the earliest tone after release
+        if (clk_release_edge >= 0 && cycle == clk_release_edge + 3 && seen_tone_ready)
+          fail("tone_ready is high at edge R + 3 of rst_n, so a tone can be taken one edge before R + 4");
+        if (clk_release_edge >= 0 && cycle == clk_release_edge + 4 && !seen_tone_ready)
+          fail("tone_ready is low at edge R + 4 of rst_n, although it must be high after R + 3");
 
         // Check stream rules
         if (llr_waiting && (!seen_llr_valid || seen_llr_data !== llr_held_data || seen_llr_last !== llr_held_last))
@@ -534,6 +538,13 @@ module mld_tb;
   bit [2:0] cfg_ready_up = 3'b111;
   int axi_ready_rise = -1;
 
+  // Count the cfg_clk edges that have sampled cfg_rst_n low, so 1 on edge E
+  int cfg_low_edges = 0;
+
+  // Note a CAPTURE taken on E, E + 1 or E + 2 of cfg_rst_n and its edge S
+  int reset_capture_take = -1;
+  longint reset_capture_edge = -1;
+
   // Model registers as they stand before the edge being processed
   logic [31:0] set_model[4];
   logic [1:0]  enable_model = 2'b00;
@@ -555,7 +566,8 @@ module mld_tb;
   bit capture_resolved = 1;
   bit capture_either = 0;
 
-  // A CAPTURE cut off by cfg_rst_n may have executed unseen
+  // A CAPTURE taken on E + 1 or E + 2 of cfg_rst_n may copy on its edge S, two cfg_clk edges
+  // after it is taken, or not at all
   bit capture_lost = 0;
   longint capture_lost_start = 0;
   longint capture_lost_end = 0;
@@ -857,14 +869,12 @@ module mld_tb;
     if (!capture_resolved && c >= capture_edge + 2 && cycle >= capture_edge + 4)
       resolve_capture();
     if (capture_lost && cycle >= capture_lost_end) begin
-      for (longint candidate = capture_lost_start + 2; candidate <= capture_lost_end; candidate += 2) begin
-        if (last_clk_reset_edge >= candidate) begin
-          copy_tones.push_back(0);
-          copy_beats.push_back(0);
-        end else begin
-          copy_tones.push_back(history_tones[(candidate - 1) % HISTORY]);
-          copy_beats.push_back(history_beats[(candidate - 1) % HISTORY]);
-        end
+      if (last_clk_reset_edge >= capture_lost_start + 4) begin
+        copy_tones.push_back(0);
+        copy_beats.push_back(0);
+      end else begin
+        copy_tones.push_back(history_tones[(capture_lost_start + 3) % HISTORY]);
+        copy_beats.push_back(history_beats[(capture_lost_start + 3) % HISTORY]);
       end
       capture_lost = 0;
     end
@@ -913,6 +923,7 @@ module mld_tb;
 
     in_reset = !cfg_sync3;
     c = cycle - 2;
+    cfg_low_edges = seen_cfg_rst_n ? 0 : cfg_low_edges + 1;
 
     if (cfg_judging) begin
       cfg_model_step();
@@ -935,6 +946,12 @@ module mld_tb;
         s_b_handshake = seen_s_bvalid && seen_s_bready;
         s_ar_handshake = seen_s_arvalid && seen_s_arready;
         s_r_handshake = seen_s_rvalid && seen_s_rready;
+
+        // Check that every ready is high on R + 3, the earliest edge that can take a request
+        if (cfg_release_edge >= 0 && cycle == cfg_release_edge + 6 &&
+            !(seen_n_awready && seen_n_wready && seen_n_arready && seen_s_bready && seen_s_rready))
+          fail($sformatf("ready low at edge R + 3 of cfg_rst_n (awready %0d wready %0d arready %0d bready %0d rready %0d)",
+                         seen_n_awready, seen_n_wready, seen_n_arready, seen_s_bready, seen_s_rready));
 
         // Check readies against outstanding requests
         if (seen_n_awready || aw_handshake || aw_open)
@@ -1090,6 +1107,11 @@ module mld_tb;
           ar_prot = seen_n_arprot;
           ar_edge = cycle;
           last_ar_take_edge = cycle;
+        end
+        if ((aw_handshake || w_handshake) && aw_open && w_open && cfg_low_edges >= 1 && claimed(aw_address) &&
+            !decode_error(aw_address) && {aw_address[11:2], 2'b00} == CAPTURE_OFFSET) begin
+          reset_capture_take = cfg_low_edges - 1;
+          reset_capture_edge = cycle + 4;
         end
 
         // Retire responses taken on this edge
@@ -1252,6 +1274,10 @@ module mld_tb;
 
   bit master_random_ready = 0;
 
+  // Keep offering a request on this many cfg_clk edges from E of cfg_rst_n, as a master behind its
+  // own reset synchronizer would. The ports take transfers on E to E + 2, so 3 reaches all of them.
+  int master_reset_offers = 0;
+
   // Move to the falling clk edge after the next cfg_clk edge
   task automatic cfg_tick();
     @(posedge cfg_clk);
@@ -1286,7 +1312,7 @@ module mld_tb;
     done = 0;
     step = 0;
     while (1) begin
-      if (!cfg_rst_n) begin
+      if (!cfg_rst_n && cfg_low_edges >= master_reset_offers) begin
         n_awvalid = 1'b0;
         n_wvalid = 1'b0;
         return;
@@ -1345,7 +1371,7 @@ module mld_tb;
     done = 0;
     step = 0;
     while (1) begin
-      if (!cfg_rst_n) begin
+      if (!cfg_rst_n && cfg_low_edges >= master_reset_offers) begin
         n_arvalid = 1'b0;
         return;
       end
@@ -2052,6 +2078,16 @@ module mld_tb;
     logic [15:0] address;
     longint start;
     longint beat_edge;
+    logic [31:0] old_tones;
+    logic [31:0] old_beats;
+    logic [31:0] tones_read;
+    logic [31:0] beats_read;
+    int take;
+    longint copy_edge;
+    int copy_tones_value;
+    int copy_beats_value;
+    int decided[3];
+    string outcome;
 
     load_case("modulations");
     foreach (case_tones[i])
@@ -2167,6 +2203,79 @@ module mld_tb;
       reg_read(BEATS_OFFSET, value);
       reg_read(SET_OFFSET + 12'hC, value);
     end
+
+    // A CAPTURE taken on E + 1 executes on E + 2, and the logic's reset on E + 3 meets its edge S
+    note("CAPTURE offered from before E to after E + 2 of cfg_rst_n");
+    for (int i = 0; i < 400; i++)
+      push_tone(plain_items[i % plain_items.size()], 0, i % 50 == 49);
+    for (int k = 0; k < 3; k++)
+      decided[k] = 0;
+    master_reset_offers = 3;
+    for (int delay = 1; delay <= 12; delay++) begin
+      reg_write(CAPTURE_OFFSET, 32'($urandom));
+      reg_read(TONES_OFFSET, old_tones);
+      reg_read(BEATS_OFFSET, old_beats);
+      reset_capture_take = -1;
+
+      // Start the write 1 to 6 falling clk edges after cfg_rst_n falls, so that it is first offered on E, E + 1,
+      // E + 2 or too late
+      fork
+        begin
+          logic [1:0] write_response;
+          bit write_done;
+          repeat ((delay - 1) % 6 + 1) @(negedge clk);
+          axi_write(register_address(CAPTURE_OFFSET), 32'($urandom), 4'($urandom), 3'($urandom), 0, write_response,
+                    write_done);
+        end
+        cfg_reset(4);
+      join
+      take = reset_capture_take;
+      copy_edge = reset_capture_edge;
+      reg_read(TONES_OFFSET, tones_read);
+      reg_read(BEATS_OFFSET, beats_read);
+
+      // Compare both copies with the counts before S, or with the old copy where that is allowed
+      if (take < 0) begin
+        outcome = "not taken";
+        if (tones_read !== old_tones || beats_read !== old_beats)
+          fail($sformatf("TONES %0d and BEATS %0d with no CAPTURE taken, expected the old copy %0d and %0d",
+                         tones_read, beats_read, old_tones, old_beats));
+      end else begin
+        if (cycle - copy_edge >= HISTORY - 1)
+          fatal("counts before the edge S of the CAPTURE are no longer held");
+        copy_tones_value = history_tones[(copy_edge - 1) % HISTORY];
+        copy_beats_value = history_beats[(copy_edge - 1) % HISTORY];
+        if (int'(old_tones) != copy_tones_value || int'(old_beats) != copy_beats_value)
+          decided[take]++;
+        if (int'(tones_read) == copy_tones_value && int'(beats_read) == copy_beats_value)
+          outcome = (tones_read === old_tones && beats_read === old_beats) ? "copy equal to the old one" : "copy made";
+        else if (tones_read === old_tones && beats_read === old_beats)
+          outcome = "no copy";
+        else
+          outcome = "wrong copy";
+        if (take == 0 && (int'(tones_read) != copy_tones_value || int'(beats_read) != copy_beats_value))
+          fail($sformatf("TONES %0d and BEATS %0d after a CAPTURE taken on E, expected %0d and %0d from its edge S",
+                         tones_read, beats_read, copy_tones_value, copy_beats_value));
+        if (take > 0 && outcome == "wrong copy")
+          fail($sformatf("TONES %0d and BEATS %0d after a CAPTURE taken on E + %0d, expected %0d and %0d from S or the old %0d and %0d",
+                         tones_read, beats_read, take, copy_tones_value, copy_beats_value, old_tones, old_beats));
+        outcome = $sformatf("taken on E + %0d, %s (TONES %0d BEATS %0d, counts before S %0d and %0d)", take, outcome,
+                            tones_read, beats_read, copy_tones_value, copy_beats_value);
+      end
+      note($sformatf("CAPTURE offered from falling edge %0d after cfg_rst_n fell: %s", (delay - 1) % 6 + 1, outcome));
+
+      // Check that the live counts ran on through the reset
+      reg_write(CAPTURE_OFFSET, 32'($urandom));
+      reg_read(TONES_OFFSET, value);
+      reg_read(BEATS_OFFSET, value);
+    end
+    master_reset_offers = 0;
+
+    // Require both late cases with counts that tell a copy from none
+    if (decided[1] == 0 || decided[2] == 0)
+      fail($sformatf("CAPTURE taken with new counts %0d times on E + 1 and %0d times on E + 2 of cfg_rst_n, once each expected",
+                     decided[1], decided[2]));
+
     wait_idle();
     south.max_delay = 0;
     check_status_quiet();
