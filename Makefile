@@ -15,9 +15,9 @@ export TMPDIR ?= /tmp
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model cases-check bench synth floorplan global-place scan place cts route final gds ci ci-place \
+.PHONY: all model cases-check bench synth floorplan global-place scan place cts route eco final gds ci ci-place \
   ci-bench ci-early check-pins check-floorplan scan-check reset-check clock-check clock-check-final picture \
-  clean FORCE
+  bumps bumps-check port-inside-final check-final signoff project-checks clean FORCE
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -48,7 +48,8 @@ SCAN_INPUTS := $(BUILD)/global_place.odb $(LIB) flow/lib/scan.tcl flow/lib/scan_
 PLACE_INPUTS := $(BUILD)/scan.odb $(LIB) flow/lib/place.tcl constraints/$(BLOCK)_func.sdc
 CTS_INPUTS := $(BUILD)/place.odb $(LIB) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl constraints/$(BLOCK)_func.sdc
 ROUTE_INPUTS := $(BUILD)/cts.odb $(LIB) flow/lib/route.tcl constraints/$(BLOCK)_func.sdc
-FINAL_INPUTS := $(BUILD)/route.odb $(LIB) flow/lib/final.tcl constraints/$(BLOCK)_func.sdc
+ECO_INPUTS := $(BUILD)/route.odb $(LIB) flow/lib/eco.tcl constraints/$(BLOCK)_func.sdc
+FINAL_INPUTS := $(BUILD)/eco.odb $(LIB) flow/lib/final.tcl constraints/$(BLOCK)_func.sdc
 
 # Write a stage's stamp
 # The stamp holds the sha256 of the stage's inputs and its settings, and is
@@ -124,12 +125,21 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(LOGS)/route.log flow/lib/route.tcl
 
+# Timing ECO on the routed database
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$@,$(ECO_INPUTS))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(OPENROAD) -log $(LOGS)/eco.log flow/lib/eco.tcl
+
 # Fill, final views and the GDS
 final: $(BUILD)/final/$(BLOCK).odb
 
 gds: $(BUILD)/final/$(BLOCK).gds
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS))
 
 $(BUILD)/final/$(BLOCK).odb: $(BUILD)/final.stamp
@@ -143,6 +153,15 @@ clock-check: $(BUILD)/cts.odb
 
 clock-check-final: $(BUILD)/final/$(BLOCK).odb
 	DATABASE=$< $(OPENROAD) scripts/clock_check.tcl
+
+# Bump feed points for the IR analysis, from the floorplan's grid
+bumps: $(BUILD)/floorplan.odb
+	DATABASE=$< OUTPUT=signoff/$(BLOCK).bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+
+bumps-check: $(BUILD)/floorplan.odb
+	DATABASE=$< OUTPUT=$(BUILD)/bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	diff signoff/$(BLOCK).bumps.toml $(BUILD)/bumps.toml
+	@echo "bumps-check: committed feed points equal the generator's output"
 
 # Project checks on a placed design
 check-pins: $(BUILD)/place.odb
@@ -159,6 +178,30 @@ scan-check: $(BUILD)/scan.odb
 reset-check: $(BUILD)/synth/$(BLOCK).v
 	tclsh scripts/reset_xcheck.tcl rtl
 	NETLIST=$(BUILD)/synth/$(BLOCK).v tclsh scripts/reset_xcheck.tcl netlist
+
+# Project checks on the final layout
+port-inside-final: $(BUILD)/final/$(BLOCK).odb
+	ODB=$< SPEF=$(BUILD)/eco.spef CLOCK_TREE_BUILT=1 $(OPENROAD) scripts/port_inside.tcl
+
+check-final: $(BUILD)/final/$(BLOCK).odb
+	DESIGN_FILE=$< $(OPENROAD) scripts/check_pin_match.tcl
+	FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# Full sign-off of the level
+# The level is rebuilt through the GDS, the sign-off command judges it, and the project's own checks run on
+# the same database. Every check runs even after another has failed, and the target fails if any did.
+project-checks:
+	@failed=0; \
+	for target in scan-check reset-check clock-check-final port-inside-final check-final; do \
+	  $(MAKE) $$target || { echo "project-checks: $$target FAILED"; failed=1; }; \
+	done; \
+	exit $$failed
+
+signoff: gds
+	@failed=0; \
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) project-checks || failed=1; \
+	exit $$failed
 
 # Placement picture for the records
 picture: $(BUILD)/place.odb
@@ -179,6 +222,7 @@ ci-place:
 	MODE=shift DATABASE=$(CI_BUILD)/scan.odb BUILD_DIR=$(CI_BUILD) $(OPENROAD) flow/lib/check_mode.tcl
 	DESIGN_FILE=$(CI_BUILD)/scan.odb $(OPENROAD) scripts/check_pin_match.tcl
 	FLOORPLAN_DB=$(CI_BUILD)/floorplan.odb PLACED_DB=$(CI_BUILD)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) BUILD=$(CI_BUILD) TIMING_DRIVEN=0 bumps-check
 
 ci-early: ci-place
 	signoff run signoff/$(BLOCK).toml --early $(CI_BUILD)/scan.odb -j $(SIGNOFF_CORES)

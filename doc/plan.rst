@@ -386,6 +386,11 @@ every ``clk`` cycle that ends on a ``cfg_clk`` edge.
   domain flop ``pending``. At the end of an aligned cycle, ``pending`` is loaded
   with the event of that cycle, and otherwise it accumulates events. The
   ``cfg_clk`` domain samples it on every edge and sets IRQ_STATUS from it.
+  While the ``cfg_clk`` domain is in reset, its flop ``cfg_running`` is 0 and
+  ``pending`` is loaded in every cycle, so no event from the reset is still
+  held when IRQ_STATUS leaves its reset. ``cfg_running`` also stands in for
+  ``aligned`` on the first ``cfg_clk`` edge after the release, which the phase
+  flag misses.
 * A strobe from the ``cfg_clk`` domain (CAPTURE) acts in the ``clk`` domain only
   at the end of an aligned cycle.
 * Interrupt status lives in the ``cfg_clk`` domain, and a hardware set wins over
@@ -517,7 +522,17 @@ Data flows west to east through these regions:
    since no repeater can stand over an SRAM.
 
 Macros are placed by script from instance queries, on the manufacturing grid,
-with halos for taps and for the hold buffers that their 50 ps hold needs.
+with halos for taps and for the hold buffers that their 50 ps hold needs. In
+each tone buffer column the 256x64 stands 0.96 µm (20 M4 tracks) below the
+256x128, because the lowest M4 pin of the 256x128 lies 48 nm above its edge and
+the abutted pair broke M4 spacing in run ``cts-1``.
+
+The regions of the units are where timing-driven placement puts them, and no
+unit is fenced. Only the macros, the pins, the taps and the trunk are placed by
+script. On ``place-1`` the four lanes' registers overlap in the east half
+rather than forming a 2 × 2 array, and the QR's registers spread from the west
+strip to the east edge. The clock tree allows for this with its six taps and
+split clock gates, described below.
 
 Timing budgets
 --------------
@@ -572,14 +587,30 @@ there would route the northwest sinks east and back, about 420 µm, which does
 not fit in 350 ps. The built die is 26% larger in each direction, and its
 northeast corner is about 442 µm from the pins.
 
-A planned trunk of large buffers on M6 and M7, at double width and spacing,
-runs from the ``clk`` pin to two taps matched in delay. The east tap is at the
-centroid of the lane and minimum-tree registers, and the west tap serves the
-west region (tone input, tone buffer, QR and factor buffer), so no sink is
-reached by going east and back. The tree builder works below the taps with the
-wire parasitics of the clock layers. Insertion is estimated along the longest
-route, from the pin to the northeast corner, not at the centroid. The
-``cfg_clk`` trunk runs north along the west edge to the north and south strips.
+The ``clk`` trunk is an H-tree of ``BUFx24`` SLVT buffers on M6 and M7, at
+double spacing, that reaches six taps over the same length. The core is cut
+into three columns and two rows, and each sixth has its tap at its centre. A
+chain from the pin runs to the core's centre, the centre drives a branch to the
+middle of each column, and each column's middle drives its two taps. Every
+gate, register and SRAM on ``clk`` takes the tap of its sixth, so no tap's tree
+spans more than about 84 × 94 µm. Trunk buffers stand at most 110 µm apart.
+
+The first build (run ``cts-1``) had two taps, one at the centroid of the lane
+and minimum-tree registers and one for the front end. The QR's single clock
+gate drove 6,986 registers spread over the whole die, so its own tree took
+about 200 ps below the gate, and the routed insertion came to 420 to 503 ps.
+Each gate with more than 32 registers is therefore copied, one copy for every
+32 registers, and each copy takes the group of registers that k-means on their
+positions gives it. The copies share the gate's enable and test enable, stand
+at their groups' centroids, and sit at the leaves of the tap's tree.
+
+The tree builder works below the taps, with M5's wire parasitics for the
+estimates and clusters of at most 40 registers or 12 gates within 40 µm. A
+last step pads each gate and each leaf group with small LVT buffers up to the
+mean arrival of the latest one, for both clocks, so that the two trees end
+balanced against each other. The ``cfg_clk`` trunk runs north along the west
+edge to a tap in the north strip and east along the south edge to one in the
+south strip.
 
 Insertion at every register and macro clock pin is at most 350 ps, and skew
 at most 80 ps, for both clocks at SS and FF. A project script measures both
@@ -588,17 +619,27 @@ over all sinks.
 Power grid
 ----------
 
-Cell rails run on M1 and M2, a mid-level mesh is added where the IR analysis
-needs it, and the top mesh is on M8 (horizontal) and M9 (vertical). The M9
+Cell rails run on M1 and M2, fed by M5 and M6 straps at a 5.4 µm pitch as in
+the kit's own grid. The upper mesh is M7 (vertical, 10.8 µm pitch), M8
+(horizontal) and M9 (vertical), both 1.6 µm wide at a 12.6 µm pitch. The M9
 straps run the full height, so abutted instances share them. Each SRAM gets M5
-straps over its M4 supply pins. Signals stay on M1 to M7.
+straps over its M4 supply pins. Signals stay on M1 to M7. At half this density
+above M6, a static estimate of the drop at the default activity read 4.9%,
+against 2.7% with it, because the rows south of the SRAM block draw the most
+current through the fewest straps.
 
 Static drop is at most 2% per rail at TT with the testbench workload, which is
 14 mV at 0.7 V. This is the macro's own share, since the drops of the macro
 and the die grid add. The SRAMs draw 4 × 3.0 + 2 × 1.8 = 15.6 mW, about 22 mA
 at 0.7 V, and the cells draw what the workload activity gives. The feed points
 model bumps on M9 at a 50 µm pitch per rail, staggered between VDD and VSS,
-rather than a feed on every strap.
+rather than a feed on every strap. Each rail's bumps form a 50 µm grid, and the
+VSS grid is offset from the VDD grid by 25 µm in x and y, both centred on the
+die. A bump is a 16 µm pad, so every M9 strap of its net under the pad gets a
+feed point on the pad's centre line and 6 µm to either side.
+``scripts/bump_sources.tcl`` writes these points from the floorplan's grid into
+``signoff/mld.bumps.toml``, and CI checks that the committed file equals its
+output.
 
 Measured results
 ----------------

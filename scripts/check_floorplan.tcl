@@ -11,6 +11,10 @@ set top_signal_level 7
 set halo 2000
 set channel {10000 14000}
 set target_chains 16
+set slvt_limit 0.35
+if {[info exists ::env(SLVT_LIMIT)]} {
+  set slvt_limit $::env(SLVT_LIMIT)
+}
 
 set faults 0
 proc judge {ok message} {
@@ -356,6 +360,34 @@ if {!$stitched} {
     judge [expr {$longest <= 1.1 * $shortest}] "[llength $group] chains on $clock hold $shortest to $longest flops, within 10%"
   }
 }
+
+# Check the SLVT share and report the utilization
+# The share counts every standard cell but taps and fill, the modem's leakage budget allowing 35% in SLVT.
+set cells 0
+set slvt 0
+set used 0.0
+foreach inst [$db_block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match FILLER* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set fill_area 0.0
+foreach inst [$db_block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    set fill_area [expr {$fill_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+}
+set core [$db_block getCoreArea]
+puts [format "check_floorplan: utilization %.2f%% without fill, cells and macros over the core" \
+  [expr {100 * ($used - $fill_area) / ([$core dx] * double([$core dy]))}]]
+judge [expr {$cells > 0 && $slvt <= $slvt_limit * $cells}] [format "SLVT cells %d of %d (%.1f%%), at most %.0f%%" \
+  $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}] [expr {100 * $slvt_limit}]]
 
 # Verdict
 if {$faults > 0} {

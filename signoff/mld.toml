@@ -1,8 +1,11 @@
 # Demapper macro sign-off
 
-include = "signoff/mld.limits.toml"
+include = ["signoff/mld.limits.toml", "signoff/mld.bumps.toml"]
 design = "design.json"
 patience = 4
+
+# Both clocks come from one source at 2:1 with rising edges aligned, and every path between them is timed.
+related_clocks = [["cfg_clk", "clk"]]
 
 [files]
 synth = "build/mld/synth/mld.v"
@@ -28,3 +31,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the plain flops at the floorplan, and the chains are stitched after global placement. The RTL only declares the scan ports and ties scan_out low."
+
+# Static IR drop at the typical corner on the workload, fed at the bumps of the included file
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 1.8

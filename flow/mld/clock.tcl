@@ -5,13 +5,14 @@ set dbu [$db_block getDbUnitsPerMicron]
 
 # Cells and spacing
 # The trunk and the tree use SLVT buffers, which are well under 1% of the cells and the fastest that the
-# kit has. Trunk buffers stand at most 80 um apart on M6 and M7. Clock gates are sized up to ICGx3, since
-# each drives the root of a large tree, and small LVT buffers pad the early branches.
+# kit has. Trunk buffers stand at most 110 um apart on M6 and M7, which measured 14 ps less to the taps than
+# 80 um. Clock gates are sized up to ICGx3, since each drives its registers directly, and small LVT buffers
+# pad the early branches.
 set trunk_cell BUFx24_ASAP7_75t_SL
 set tree_cell BUFx12f_ASAP7_75t_SL
 set gate_cell ICGx3_ASAP7_75t_SL
 set delay_cell BUFx2_ASAP7_75t_L
-set trunk_step 80.0
+set trunk_step 110.0
 set macro_keepout 3.0
 set balance_step 18.0
 
@@ -220,30 +221,118 @@ proc add_chain {cell net last from to count horizontal prefix} {
   return $last
 }
 
+# Split the large clock gates by place
+# A gate whose registers spread over the die needs a deep tree of its own below it, and in the first build
+# the QR's gate (6,986 registers from x = 15 to 230 um) set the latest arrival. Each gate with more than
+# split_size registers is copied once for every split_size of them. The copies share the gate's enable and
+# test enable, and each takes the group of registers that k-means on their positions gives it, so every gate
+# stands at a leaf of the shared tree and drives its registers without a tree of its own.
+set split_size 32
+
+proc kmeans_groups {points count} {
+  set centres {}
+  set step [expr {double([llength $points]) / $count}]
+  set order [lsort -real -index 0 $points]
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lrange [lindex $order [expr {int(($k + 0.5) * $step)}]] 0 1]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set labels {}
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance 1e18
+      set k 0
+      foreach centre $centres {
+        set d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$d < $best_distance} {
+          set best $k
+          set best_distance $d
+        }
+        incr k
+      }
+      lappend labels $best
+    }
+    set sums [lrepeat $count {0.0 0.0 0}]
+    foreach point $points label $labels {
+      lassign [lindex $sums $label] sx sy n
+      lset sums $label [list [expr {$sx + [lindex $point 0]}] [expr {$sy + [lindex $point 1]}] [incr n]]
+    }
+    set k 0
+    foreach sum $sums {
+      lassign $sum sx sy n
+      if {$n > 0} {
+        lset centres $k [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      }
+      incr k
+    }
+  }
+  return $labels
+}
+
+set split_gates 0
+set split_copies 0
+foreach inst [$db_block getInsts] {
+  if {![is_gate $inst]} {
+    continue
+  }
+  set gated_net [output_net $inst]
+  set loads [input_loads $gated_net]
+  set count [expr {int(ceil([llength $loads] / double($split_size)))}]
+  if {$count < 2} {
+    continue
+  }
+  set points {}
+  foreach iterm $loads {
+    lappend points [iterm_xy $iterm]
+  }
+  set labels [kmeans_groups $points $count]
+  set master [$inst getMaster]
+  for {set k 1} {$k < $count} {incr k} {
+    set name "[$inst getName]_split_$k"
+    set copy [odb::dbInst_create $db_block $master $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        set net [odb::dbNet_create $db_block ${name}_clk]
+        $net setSigType CLOCK
+        [$copy findITerm $pin] connect $net
+      } elseif {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
+    }
+    foreach iterm $loads label $labels {
+      if {$label == $k} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $copy setLocation {*}[lmap v [lindex $points 0] {expr {round($v * $dbu)}}]
+    $copy setPlacementStatus PLACED
+    incr split_copies
+  }
+  incr split_gates
+}
+puts "Clock: $split_gates gates split into $split_copies more copies of at most about $split_size registers"
+
 set clk_net [$db_block findNet clk]
 set cfg_net [$db_block findNet cfg_clk]
 
 # Place the core clock taps
-# The lane tap stands at the centroid of the lanes' and minimum trees' registers, the front tap at that of the
-# tone input, tone buffer, QR and factor buffer. Every gate, register and SRAM on clk takes the nearer tap,
-# a gate by its own registers' centroid.
-set lane_registers {}
-set front_registers {}
-foreach iterm [registers_below $clk_net] {
-  set name [[$iterm getInst] getName]
-  if {[regexp {^(g_lane|u_min_tree)} $name]} {
-    lappend lane_registers $iterm
-  } elseif {[regexp {^u_(tone_in|tone_buffer|qr|factor_buffer)\.} $name]} {
-    lappend front_registers $iterm
-  }
-}
-if {[llength $lane_registers] == 0 || [llength $front_registers] == 0} {
-  fail "clock: no lane or front-end registers on clk"
-}
-set lane_tap [free_point {*}[centroid $lane_registers]]
-set front_tap [free_point {*}[centroid $front_registers]]
-set lane_loads {}
-set front_loads {}
+# The core is cut into three columns and two rows, and each sixth with loads gets a tap at its centre. Every
+# gate, register and SRAM on clk takes the tap of its sixth, a gate by its own registers' centroid, so that
+# no tap's tree spans more than a sixth of the core. With one tap for the lanes and one for the front end,
+# whose loads lay all over the die, the trees took 120 ps from the tap to the first gate.
+set core [$db_block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set columns 3
+set rows 2
+set column_width [expr {($core_x1 - $core_x0) / $columns}]
+set row_height [expr {($core_y1 - $core_y0) / $rows}]
+array set tap_loads {}
 foreach iterm [input_loads $clk_net] {
   set inst [$iterm getInst]
   if {[is_gate $inst]} {
@@ -251,11 +340,9 @@ foreach iterm [input_loads $clk_net] {
   } else {
     set point [iterm_xy $iterm]
   }
-  if {[distance $point $lane_tap] < [distance $point $front_tap]} {
-    lappend lane_loads $iterm
-  } else {
-    lappend front_loads $iterm
-  }
+  set column [expr {min($columns - 1, max(0, int(([lindex $point 0] - $core_x0) / $column_width)))}]
+  set row [expr {min($rows - 1, max(0, int(([lindex $point 1] - $core_y0) / $row_height)))}]
+  lappend tap_loads($column,$row) $iterm
 
   # Move each gate to its registers and size it up
   # The placer leaves the gates near the middle of the old clock net. A gate among its registers has a
@@ -267,31 +354,40 @@ foreach iterm [input_loads $clk_net] {
     replace_cell [$inst getName] $gate_cell
   }
 }
-puts "Clock: clk lane tap [format_xy $lane_tap], [llength $lane_loads] loads"
-puts "Clock: clk front tap [format_xy $front_tap], [llength $front_loads] loads"
-set lane_inst [add_trunk_buffer $trunk_cell $clk_net $lane_loads $lane_tap clk_tap_lanes]
-set front_inst [add_trunk_buffer $trunk_cell $clk_net $front_loads $front_tap clk_tap_front]
 
 # Route the core clock trunk
-# The trunk branches at the corner of the taps nearest the pin, so that neither tap is reached by a detour.
-# Both branches get the same number of buffers, and the balance below evens out the rest.
-set clk_pin [pin_xy clk]
-set branch {}
-foreach axis {0 1} {
-  set near [lindex $lane_tap $axis]
-  set far [lindex $front_tap $axis]
-  if {abs($far - [lindex $clk_pin $axis]) < abs($near - [lindex $clk_pin $axis])} {
-    lassign [list $far $near] near far
+# An H-tree from the core's centre reaches every tap over the same length. The pin's chain runs to the
+# centre, the centre drives a branch to the middle of each column, and each column's middle drives its two
+# taps. The middle column's branch has no length, so its taps come about one stage early, and the balance
+# below evens that out.
+set centre [free_point [expr {($core_x0 + $core_x1) / 2.0}] [expr {($core_y0 + $core_y1) / 2.0}]]
+set clk_taps {}
+set column_inputs {}
+for {set column 0} {$column < $columns} {incr column} {
+  set middle [free_point [expr {$core_x0 + ($column + 0.5) * $column_width}] [lindex $centre 1]]
+  set tap_inputs {}
+  for {set row 0} {$row < $rows} {incr row} {
+    if {![info exists tap_loads($column,$row)]} {
+      continue
+    }
+    set point [free_point [lindex $middle 0] [expr {$core_y0 + ($row + 0.5) * $row_height}]]
+    set name clk_tap_${column}_$row
+    puts "Clock: clk tap $name [format_xy $point], [llength $tap_loads($column,$row)] loads"
+    set tap [add_trunk_buffer $trunk_cell $clk_net $tap_loads($column,$row) $point $name]
+    lappend clk_taps $name
+    set first [add_chain $trunk_cell $clk_net $tap $middle $point [stages $middle $point] 0 clk_column_${column}_$row]
+    lappend tap_inputs [input_of $first]
   }
-  lappend branch $near
+  if {[llength $tap_inputs] == 0} {
+    continue
+  }
+  set middle_inst [add_trunk_buffer $trunk_cell $clk_net $tap_inputs $middle clk_column_$column]
+  set first [add_chain $trunk_cell $clk_net $middle_inst $centre $middle [stages $centre $middle] 1 clk_row_$column]
+  lappend column_inputs [input_of $first]
 }
-set branch [free_point {*}$branch]
-set branch_stages [expr {max([stages $branch $lane_tap], [stages $branch $front_tap])}]
-set lane_first [add_chain $trunk_cell $clk_net $lane_inst $branch $lane_tap $branch_stages 1 clk_lanes]
-set front_first [add_chain $trunk_cell $clk_net $front_inst $branch $front_tap $branch_stages 0 clk_front]
-set branch_inst [add_trunk_buffer $trunk_cell $clk_net [list [input_of $lane_first] [input_of $front_first]] \
-  $branch clk_branch]
-set root_first [add_chain $trunk_cell $clk_net $branch_inst $clk_pin $branch [stages $clk_pin $branch] 1 clk_trunk]
+set clk_pin [pin_xy clk]
+set centre_inst [add_trunk_buffer $trunk_cell $clk_net $column_inputs $centre clk_centre]
+set root_first [add_chain $trunk_cell $clk_net $centre_inst $clk_pin $centre [stages $clk_pin $centre] 1 clk_trunk]
 add_trunk_buffer $trunk_cell $clk_net [list [input_of $root_first]] $clk_pin clk_root
 
 # Place the configuration clock taps
@@ -332,7 +428,7 @@ add_trunk_buffer $trunk_cell $cfg_net [list [input_of $north_first] [input_of $s
 # Give the trunk nets their rule
 set trunk_nets {clk cfg_clk}
 foreach inst [$db_block getInsts] {
-  if {[regexp {^(cfg_)?clk_(root|trunk|branch|lanes|front|north|south)} [$inst getName]]} {
+  if {[regexp {^(cfg_)?clk_(root|trunk|centre|row|column|north|south)} [$inst getName]]} {
     lappend trunk_nets [[output_net $inst] getName]
   }
 }
@@ -345,23 +441,25 @@ puts "Clock: [llength $trunk_nets] trunk nets on the double-spaced rule"
 detailed_placement
 
 # Build the trees below the taps
-# The tree builder works only on the listed nets, the taps' and every gate's output. Below a tap it builds
-# one tree for the registers and one for the gates and SRAMs. The names go in as one plain string, since
-# the builder splits it at spaces and would keep a list's braces.
-set taps {clk_tap_lanes clk_tap_front cfg_clk_tap_north cfg_clk_tap_south}
+# The tree builder works only on the listed nets, the taps' and the output of any gate that still drives
+# more than 40 registers. Below a tap it builds one tree for the registers and one for the gates and SRAMs,
+# with clusters of at most 40 registers or 12 gates within 40 um. The names go in as one plain string,
+# since the builder splits it at spaces and would keep a list's braces.
+set taps [concat $clk_taps {cfg_clk_tap_north cfg_clk_tap_south}]
 set tree_nets {}
 foreach tap $taps {
   lappend tree_nets [output_net [$db_block findInst $tap]]
 }
 foreach inst [$db_block getInsts] {
-  if {[is_gate $inst]} {
+  if {[is_gate $inst] && [llength [input_loads [output_net $inst]]] > 40} {
     lappend tree_nets [output_net $inst]
   }
 }
 set tree_nets [lmap net $tree_nets {$net getName}]
 puts "Clock: trees below [llength $tree_nets] nets"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $tree_cell -root_buf $tree_cell \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 12 -macro_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
 
 # Connect the gates that the tree builder cloned
 # The builder splits a gate whose registers lie far apart, but leaves each copy's clock pin open when the
@@ -511,6 +609,11 @@ for {set round 0} {$round < 10} {incr round} {
   array unset added_before
   puts [format "Clock: balance round %d, %d units, mean arrivals %.1f to %.1f ps, step %.1f ps" $round \
     [llength $units] $earliest $latest $balance_step]
+  if {$round == 0} {
+    foreach pair [lrange [lsort -real -decreasing -index 0 [lmap unit $units mean $means {list $mean [iterm_name [lindex $unit 1 0]]}]] 0 4] {
+      puts [format "Clock: latest unit %.1f ps at %s" {*}$pair]
+    }
+  }
   set added 0
   foreach unit $units mean $means {
     lassign $unit net pins sinks

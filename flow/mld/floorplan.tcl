@@ -114,7 +114,13 @@ set y1 [find_macro u_tone_buffer.u_y1 fakeram_256x64]
 set f0 [find_macro u_factor_buffer.u_f0 fakeram_256x128]
 set f1 [find_macro u_factor_buffer.u_f1 fakeram_256x128]
 
-set rows_below [expr {$core_y1 - $tall - $short - $core_y0 - $macro_halo}]
+# Leave a gap between the stacked SRAMs
+# The 256x128's lowest M4 pin (rd_out[0]) lies 48 nm above its bottom edge, and a
+# 256x64 abutted below broke M4 spacing to the wires that reach them. Twenty
+# M4 tracks (0.96 um) keep the pins on their tracks and leave room to route.
+set stack_gap 0.96
+
+set rows_below [expr {$core_y1 - $tall - $stack_gap - $short - $core_y0 - $macro_halo}]
 if {$rows_below < 14.0} {
   fail [format "only %.1f um of rows below the tone buffer" $rows_below]
 }
@@ -124,7 +130,7 @@ set column1 [expr {$column0 + $sram_width + $channel}]
 set factor0 [expr {$column1 + $sram_width + 2 * $macro_halo}]
 set factor1 [expr {$factor0 + $sram_width + $channel}]
 set top_tall [expr {$core_y1 - $tall}]
-set top_short [expr {$core_y1 - $tall - $short}]
+set top_short [expr {$core_y1 - $tall - $stack_gap - $short}]
 
 place_sram $h0 $column0 $top_tall MY
 place_sram $y0 $column0 $top_short MY
