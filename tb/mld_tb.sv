@@ -383,6 +383,8 @@ module mld_tb;
     longint second;
     bit [1:0] bits;
     bit certain;
+    bit cfg_reset_before;
+    bit inside_cfg_reset;
   } irq_event_t;
 
   irq_event_t irq_events[$];
@@ -472,6 +474,10 @@ module mld_tb;
               event_item.bits = {item.moderr, item.last};
               // Beats on E to E + 2 of rst_n may or may not set their bit
               event_item.certain = seen_rst_n && clk_sync1 && clk_sync2;
+
+              // Note whether the last cfg_clk edge before the beat reset the cfg_clk logic
+              event_item.cfg_reset_before = cfg_in_reset_before;
+              event_item.inside_cfg_reset = 0;
               if (seen_aligned && irq_delay_aligned >= 0) begin
                 event_item.first = cycle + irq_delay_aligned;
                 event_item.second = event_item.first;
@@ -841,14 +847,22 @@ module mld_tb;
     set_possible = 2'b00;
     set_certain = 2'b00;
     foreach (irq_events[i]) begin
-      if (irq_events[i].beat_edge - 6 <= last_cfg_reset_edge)
+      // A beat between two reset edges of cfg_rst_n sets nothing. A beat on R + 2 or the clk edge
+      // after it, the last cfg_clk cycle before R + 3, may or may not set its bit.
+      if (cfg_in_reset_before && irq_events[i].cfg_reset_before && irq_events[i].beat_edge < c &&
+          irq_events[i].beat_edge + 2 >= c)
+        irq_events[i].inside_cfg_reset = 1;
+      if (irq_events[i].beat_edge < c && irq_events[i].beat_edge >= last_cfg_reset_edge &&
+          irq_events[i].beat_edge <= last_cfg_reset_edge + 1)
         irq_events[i].certain = 0;
-      if (irq_events[i].first == c)
-        set_possible |= irq_events[i].bits;
-      if (irq_events[i].second == c && irq_events[i].certain)
-        set_certain |= irq_events[i].bits;
-      if (irq_events[i].second == c && !irq_events[i].certain)
-        set_possible |= irq_events[i].bits;
+      if (!irq_events[i].inside_cfg_reset) begin
+        if (irq_events[i].first == c)
+          set_possible |= irq_events[i].bits;
+        if (irq_events[i].second == c && irq_events[i].certain)
+          set_certain |= irq_events[i].bits;
+        if (irq_events[i].second == c && !irq_events[i].certain)
+          set_possible |= irq_events[i].bits;
+      end
       if (irq_events[i].second > c)
         kept.push_back(irq_events[i]);
     end
@@ -2088,11 +2102,18 @@ module mld_tb;
     int copy_beats_value;
     int decided[3];
     string outcome;
+    tone_item_t moderr_items[$];
+    longint reset_edge;
+    longint planned_edges[$];
+    int first_beat;
 
     load_case("modulations");
-    foreach (case_tones[i])
+    foreach (case_tones[i]) begin
       if (case_tones[i].set_value == SET_RESET_VALUE)
         plain_items.push_back(case_tones[i]);
+      if (case_tones[i].set_value[5:4] == 2'd3)
+        moderr_items.push_back(case_tones[i]);
+    end
     load_case("stream");
     items = case_tones;
     foreach (items[i])
@@ -2180,6 +2201,80 @@ module mld_tb;
       if (value[0] !== 1'b1)
         fail("a LAST event after cfg_rst_n did not set IRQ_STATUS");
     end
+
+    // Hold eight beats and let one go on every third clk edge. Seven leave between E + 3 and R + 2 of a 12-cycle
+    // reset, none in the last cfg_clk cycle before R + 3, and the eighth, a LAST beat, leaves on R + 3.
+    note("LAST and MODERR beats inside a cfg_rst_n of 12 cycles");
+    ensure_set(0, SET_RESET_VALUE);
+    ensure_set(3, moderr_items[0].set_value);
+    clear_irq();
+    wait_idle();
+    llr_mode = 2;
+    llr_ready = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      push_tone(plain_items[k % plain_items.size()], 0, 1);
+      push_tone(moderr_items[(2 * k) % moderr_items.size()], 3, 0);
+      push_tone(moderr_items[(2 * k + 1) % moderr_items.size()], 3, 1);
+    end
+    push_tone(plain_items[2 % plain_items.size()], 0, 1);
+    push_tone(plain_items[3 % plain_items.size()], 0, 1);
+    wait_accepted();
+    repeat (400) clk_tick();
+    if (!llr_valid || expected.size() != 8)
+      fatal($sformatf("%0d beats outstanding and llr_valid %0d before the long cfg_rst_n, 8 held beats expected",
+                      expected.size(), llr_valid));
+
+    // Drop cfg_rst_n after an unaligned edge, so that E is the next edge
+    start = cycle + 2;
+    if (is_aligned(start))
+      start++;
+    wait_until_edge(start);
+    reset_edge = start + 1;
+    first_beat = beat_edges.size();
+    planned_edges.delete();
+    for (int k = 0; k < 8; k++)
+      planned_edges.push_back(reset_edge + 9 + 3 * k);
+    fork
+      begin
+        cfg_reset(12);
+
+        // Read IRQ_STATUS on R + 3, the first edge that can take it
+        reg_read(IRQ_STATUS_OFFSET, value);
+        if (last_ar_take_edge != reset_edge + 30)
+          fail($sformatf("IRQ_STATUS read taken on edge %0d, not on R + 3 (%0d)", last_ar_take_edge, reset_edge + 30));
+        if (value[1:0] !== 2'b00)
+          fail($sformatf("IRQ_STATUS is %b on R + 3 of cfg_rst_n, although every LAST and MODERR beat left while the cfg_clk domain was in reset",
+                         value[1:0]));
+      end
+      foreach (planned_edges[k])
+        release_beats(planned_edges[k], 1);
+    join
+    llr_mode = 0;
+    if (last_cfg_reset_edge != reset_edge + 28)
+      fatal($sformatf("cfg_rst_n held the logic in reset up to edge %0d, not to R + 2 (%0d)", last_cfg_reset_edge,
+                      reset_edge + 28));
+    if (beat_edges.size() != first_beat + 8)
+      fail($sformatf("%0d held beats left during and after the long cfg_rst_n, 8 expected", beat_edges.size() - first_beat));
+    else
+      foreach (planned_edges[k])
+        if (beat_edges[first_beat + k] != planned_edges[k])
+          fail($sformatf("held beat %0d left %0d clk edges after E of cfg_rst_n, not %0d", k,
+                         beat_edges[first_beat + k] - reset_edge, planned_edges[k] - reset_edge));
+
+    // Check that only the LAST beat on R + 3 shows, on IRQ_STATUS and then on s_irq
+    reg_write(IRQ_ENABLE_OFFSET, 32'h2);
+    repeat (3) cfg_tick();
+    if (s_irq !== 1'b0)
+      fail("s_irq is high with MODERR enabled alone, after MODERR beats sent while the cfg_clk domain was in reset");
+    reg_read(IRQ_STATUS_OFFSET, value);
+    if (value[1:0] !== 2'b01)
+      fail($sformatf("IRQ_STATUS is %b after the long cfg_rst_n, expected 01 from the LAST beat on R + 3 alone", value[1:0]));
+    reg_write(IRQ_ENABLE_OFFSET, 32'h3);
+    repeat (3) cfg_tick();
+    if (s_irq !== 1'b1)
+      fail("s_irq stayed low with LAST enabled, after the LAST beat on R + 3");
+    clear_irq();
+    reg_write(IRQ_ENABLE_OFFSET, 32'h0);
 
     // Traffic on set 0 at its reset value, which no reset changes
     note("cfg_rst_n at each offset after CAPTURE and after a claimed write");
