@@ -162,3 +162,75 @@ the plan carries them.
      - The set is copied at a segment's first tone only and kept across
        halves.
      - ``test=midwrite``
+
+After the first routed pass, the changed clock tree, reset synchronizer,
+floorplan and power grid were reviewed the same way, from the requirements,
+this plan and the interface alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - d
+     - The H-tree sends every sink through about 345 µm of trunk, and a
+       sixth's far corner lies about 89 µm beyond its tap. With the gate stage
+       and the padding to the latest leaf, nothing shows that insertion fits in
+       350 ps at SS. The ``cfg_clk`` north trunk is about as long.
+     - serious
+     - Not fixed. The tree is measured instead: the latest leaf group before
+       padding fell from 503 ps (two taps, ``cts-1``) to 402 ps, and the
+       limit stays missed and listed in ``signoff/pending``.
+     - ``scripts/clock_check.tcl`` after the tree and on the final database
+   * - e
+     - Copy A's ``s_`` output flop and copy B's ``n_`` input flop face each
+       other through abutted pins. If their clocks differ by up to the 80 ps
+       skew limit, hold at B needs 88 ps of data delay.
+     - serious
+     - Not a fault of the pair as built. Both copies time their ports against
+       the mean clock arrival with ``-min 0`` on every ``n_`` and ``s_`` input
+       and output, so each copy's hold holds with the neighbour's clock to
+       output taken as zero, and the sign-off command keeps every port register
+       within 5% of the period or 30 ps of the mean arrival.
+     - Hold in every mode at SS, TT and FF, and the port register check of
+       ``signoff``
+   * - f
+     - K-means does not cap a group, so a dense region gives groups of about
+       45 registers for a size of 32, and the slowest group sets the padding
+       of every sink.
+     - minor
+     - A group of more than 40 registers is split again, and one that
+       k-means cannot divide is cut at its median x, so every gate drives at
+       most 40 registers without a tree. On the second placement the balanced
+       arrivals moved from 391 to 417 ps to 382 to 410 ps (run ``cts-3``).
+     - ``scripts/clock_check.tcl``
+   * - g
+     - A ``cfg_rst_n`` of 10 cycles in the middle of LAST beats holds
+       ``aligned`` at 0, so ``pending`` keeps every event of the reset and sets
+       IRQ_STATUS after the release.
+     - serious
+     - Not a fault of the RTL. While the ``cfg_clk`` domain is in reset,
+       ``cfg_running`` is 0 and ``pending`` is loaded in every cycle. The plan
+       now says so.
+     - ``test=reset_cfg``, with a reset of at least 10 ``cfg_clk`` cycles
+       during LAST beats
+   * - h
+     - Units are not fenced, so a QR stage designed to the 25-level budget of
+       one region can launch under one tap and capture under another, with up
+       to 80 ps of skew.
+     - serious
+     - Not fixed by fences. Every path is timed with the built tree, so such a
+       stage shows up as a setup miss, and the tree keeps the skew well under
+       80 ps.
+     - Setup at SS on the final database
+   * - i
+     - The static estimate of 2.7% is over the 2% limit, and the bump rows of
+       one rail lie 45 µm from the south rows that draw the most current.
+     - serious
+     - The drop is measured by ``signoff`` with the bump feed points and the
+       workload's power, and a miss is listed in ``signoff/pending``.
+     - ``signoff`` check ``ir``

@@ -26,10 +26,16 @@ report_clock_skew -scenes FF
 report_checks -scenes SS -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $report_dir/cts_paths_before_repair.txt
 
+# Repair slew, capacitance and fanout with the test inputs free
+# The timer gives a net under case analysis no slew, so the test enable net, which the split gates join
+# in hundreds, and the scan enable net are only repaired with both released.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # Repair setup in the functional mode
 # Scan enable and test mode stay held here. Both are static in every mode and shift runs at 10 ns, so a
 # setup path from either at the core period is not one that the block has.
-repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Repair hold at both corners with the test inputs free

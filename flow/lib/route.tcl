@@ -72,9 +72,11 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # Repair with the routed parasitics
-# Setup is repaired with the test inputs held and hold with them free, as after the tree. Cells moved by
+# Slew and hold are repaired with the test inputs free and setup with them held, as after the tree. Cells moved by
 # legalization are routed again incrementally.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25

@@ -6,11 +6,11 @@ set dbu [$db_block getDbUnitsPerMicron]
 # Cells and spacing
 # The trunk and the tree use SLVT buffers, which are well under 1% of the cells and the fastest that the
 # kit has. Trunk buffers stand at most 110 um apart on M6 and M7, which measured 14 ps less to the taps than
-# 80 um. Clock gates are sized up to ICGx3, since each drives its registers directly, and small LVT buffers
-# pad the early branches.
+# 80 um. Clock gates are sized up to ICGx5, since each drives up to 40 registers directly, and small LVT
+# buffers pad the early branches.
 set trunk_cell BUFx24_ASAP7_75t_SL
 set tree_cell BUFx12f_ASAP7_75t_SL
-set gate_cell ICGx3_ASAP7_75t_SL
+set gate_cell ICGx5_ASAP7_75t_SL
 set delay_cell BUFx2_ASAP7_75t_L
 set trunk_step 110.0
 set macro_keepout 3.0
@@ -270,6 +270,37 @@ proc kmeans_groups {points count} {
   return $labels
 }
 
+# Split a group until none holds more than a quarter over the size
+# K-means does not bound a group, and a dense region gives groups of about 45 registers for a size of 32.
+# A group that k-means cannot divide is cut at its median x.
+proc capped_groups {points members size} {
+  set count [expr {int(ceil([llength $members] / double($size)))}]
+  if {$count < 2} {
+    return [list $members]
+  }
+  set labels [kmeans_groups [lmap i $members {lindex $points $i}] $count]
+  set groups {}
+  for {set k 0} {$k < $count} {incr k} {
+    set group {}
+    foreach i $members label $labels {
+      if {$label == $k} {
+        lappend group $i
+      }
+    }
+    if {[llength $group] == [llength $members]} {
+      set order [lmap pair [lsort -real -index 0 [lmap i $group {list [lindex $points $i 0] $i}]] {lindex $pair 1}]
+      set half [expr {[llength $order] / 2}]
+      lappend groups {*}[capped_groups $points [lrange $order 0 [expr {$half - 1}]] $size]
+      lappend groups {*}[capped_groups $points [lrange $order $half end] $size]
+    } elseif {[llength $group] > 1.25 * $size} {
+      lappend groups {*}[capped_groups $points $group $size]
+    } elseif {[llength $group] > 0} {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 set split_gates 0
 set split_copies 0
 foreach inst [$db_block getInsts] {
@@ -286,7 +317,16 @@ foreach inst [$db_block getInsts] {
   foreach iterm $loads {
     lappend points [iterm_xy $iterm]
   }
-  set labels [kmeans_groups $points $count]
+  set groups [capped_groups $points [lsearch -all $points *] $split_size]
+  set count [llength $groups]
+  set labels [lrepeat [llength $points] 0]
+  set k 0
+  foreach group $groups {
+    foreach i $group {
+      lset labels $i $k
+    }
+    incr k
+  }
   set master [$inst getMaster]
   for {set k 1} {$k < $count} {incr k} {
     set name "[$inst getName]_split_$k"
@@ -441,19 +481,14 @@ puts "Clock: [llength $trunk_nets] trunk nets on the double-spaced rule"
 detailed_placement
 
 # Build the trees below the taps
-# The tree builder works only on the listed nets, the taps' and the output of any gate that still drives
-# more than 40 registers. Below a tap it builds one tree for the registers and one for the gates and SRAMs,
-# with clusters of at most 40 registers or 12 gates within 40 um. The names go in as one plain string,
+# The tree builder works only on the listed nets, the taps' outputs, and every gate drives its group of at
+# most 40 registers without a tree. Below a tap it builds one tree for the registers and one for the gates
+# and SRAMs, with clusters of at most 40 registers or 12 gates within 40 um. The names go in as one plain string,
 # since the builder splits it at spaces and would keep a list's braces.
 set taps [concat $clk_taps {cfg_clk_tap_north cfg_clk_tap_south}]
 set tree_nets {}
 foreach tap $taps {
   lappend tree_nets [output_net [$db_block findInst $tap]]
-}
-foreach inst [$db_block getInsts] {
-  if {[is_gate $inst] && [llength [input_loads [output_net $inst]]] > 40} {
-    lappend tree_nets [output_net $inst]
-  }
 }
 set tree_nets [lmap net $tree_nets {$net getName}]
 puts "Clock: trees below [llength $tree_nets] nets"
@@ -461,48 +496,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $tree_cell -root_
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 40 \
   -macro_clustering_size 12 -macro_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
 
-# Connect the gates that the tree builder cloned
-# The builder splits a gate whose registers lie far apart, but leaves each copy's clock pin open when the
-# gate's clock comes from a listed net. Each copy joins the gates' leaf net, below the same tap as the gate
-# that it was copied from, whose driver stands nearest to it.
+# Check that every gate has a clock
 foreach inst [$db_block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {![is_gate $inst] || [$clock_pin getNet] ne "NULL"} {
-    continue
+  if {[is_gate $inst] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    fail "clock: [$inst getName] has no clock"
   }
-  set original [$db_block findInst [regsub {^clone_[0-9]+_} [$inst getName] ""]]
-  if {$original eq "NULL"} {
-    fail "clock: [$inst getName] has no clock and no original gate"
-  }
-  set net [[$original findITerm CLK] getNet]
-  while {[[[$net getFirstOutput] getInst] getName] ni $taps} {
-    set net [[input_of [[$net getFirstOutput] getInst]] getNet]
-  }
-  set leaves [list $net]
-  for {set i 0} {$i < [llength $leaves]} {incr i} {
-    foreach iterm [input_loads [lindex $leaves $i]] {
-      if {[is_repeater [$iterm getInst]] && [output_net [$iterm getInst]] ne "NULL"} {
-        lappend leaves [output_net [$iterm getInst]]
-      }
-    }
-  }
-  set best ""
-  set best_distance 1e9
-  foreach leaf $leaves {
-    set gates 0
-    foreach iterm [input_loads $leaf] {
-      if {[is_gate [$iterm getInst]]} {
-        incr gates
-      }
-    }
-    set driver_xy [iterm_xy [$leaf getFirstOutput]]
-    if {$gates > 0 && [distance $driver_xy [iterm_xy $clock_pin]] < $best_distance} {
-      set best $leaf
-      set best_distance [distance $driver_xy [iterm_xy $clock_pin]]
-    }
-  }
-  $clock_pin connect $best
-  puts [format "Clock: %s joins %s, %.1f um from its driver" [$inst getName] [$best getName] $best_distance]
 }
 
 # Drive each SRAM clock pin from beside it
