@@ -48,6 +48,78 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - \-
      - 129,066
      - 47,891 die
+   * - ``cts-1``
+     - dfc151b
+     - GDS, not repaired after routing
+     - -37.2
+     - -822
+     - -18.5 (SS)
+     - 0
+     - 2
+     - 141,046
+     - 47,891 die
+   * - ``signoff-0``
+     - 5f7a7ea, layout of ``cts-1``
+     - whole sign-off run
+     - -37.2
+     - -822
+     - -15.5 (SS)
+     - \-
+     - 2
+     - \-
+     - 47,890 die
+   * - ``synth-2``
+     - e6913a6
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 128,612
+     - 24,888 with SRAMs
+   * - ``place-2``
+     - e6913a6
+     - detailed placement
+     - -14.6 [#]_
+     - -5,706
+     - \-
+     - \-
+     - \-
+     - 129,610
+     - 47,911 die
+   * - ``cts-2``
+     - e6913a6
+     - clock tree, routing stopped
+     - -2.3
+     - -3.8
+     - -9.5 (FF)
+     - \-
+     - \-
+     - 138,567
+     - 47,911 die
+   * - ``cts-3``
+     - 8b1ceeb
+     - clock tree
+     - +1.4
+     - 0
+     - +0.4 (FF)
+     - \-
+     - \-
+     - 136,662
+     - 47,911 die
+   * - ``route-3``
+     - 8b1ceeb
+     - detailed routing
+     - -16.8
+     - -129
+     - -37.3 (SS)
+     - 0
+     - 0
+     - 137,433
+     - 47,911 die
+
+.. [#] with the test inputs free, so the shift paths count at the core period.
 
 Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `reset-pins <reset-pins.rst>`_.
