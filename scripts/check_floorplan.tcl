@@ -8,6 +8,9 @@ source flow/mld/setup.tcl
 set target_utilization 0.53
 set target_aspect [expr {4.0 / 3.0}]
 set top_signal_level 7
+if {[info exists ::env(TOP_SIGNAL_LEVEL)]} {
+  set top_signal_level $::env(TOP_SIGNAL_LEVEL)
+}
 set halo 2000
 set channel {10000 14000}
 set target_chains 16
@@ -64,6 +67,13 @@ set die [$db_block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 judge [expr {abs($aspect / $target_aspect - 1.0) < 0.005}] \
   "die [um [$die dx]] x [um [$die dy]] um, aspect [format %.4f $aspect]"
+
+# Hold the die to the outline fixed at RTL freeze
+# The first synthesis of the frozen RTL gave this die at 53% and 4:3. A later RTL change that moves it
+# needs a reason from a report, a review or a failing test, and a new figure here.
+set frozen_die {252774 189540}
+judge [expr {[$die dx] == [lindex $frozen_die 0] && [$die dy] == [lindex $frozen_die 1]}] \
+  "die equals the outline fixed at RTL freeze, [um [lindex $frozen_die 0]] x [um [lindex $frozen_die 1]] um"
 
 # Find the SRAMs and the side that holds their pins
 proc find_sram {path} {
@@ -199,9 +209,14 @@ foreach net [$db_block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire != "NULL"} {
-    foreach shape [$wire getGeometry] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_level} {
+  if {$wire == "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      if {[[$decoder getLayer] getRoutingLevel] > $top_signal_level} {
         incr high_wires
       }
     }

@@ -111,12 +111,16 @@ if {[check_antennas] > 0} {
   fail "antenna violations remain after repair"
 }
 
+# Save the routed database
+# The extraction below drops the router's patches from the database in memory, and a database written after
+# it lost 32,843 V1 enclosures and 27 wires in the GDS (run route-3), so it is written first.
+puts "route: [detailed_route_num_drvs] router violations"
+finish_stage route $build_dir/route.odb
+
 # Time the routed design
 # Extracted parasitics reach the timer only through a SPEF.
-puts "route: [detailed_route_num_drvs] router violations"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
 report_slack "detailed route"
-finish_stage route $build_dir/route.odb
