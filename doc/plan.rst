@@ -641,6 +641,15 @@ feed point on the pad's centre line and 6 µm to either side.
 ``signoff/mld.bumps.toml``, and CI checks that the committed file equals its
 output.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5f7a7ea. The first synthesis of the frozen RTL
+has 17,866 µm² of cells and 7,022 µm² of SRAM, so at 53% and 4:3 the core is
+250.614 × 187.380 µm and the die 252.774 × 189.540 µm (47,911 µm²). This die is
+the outline from now on, and the floorplan check fails on any other. A later
+RTL change needs a reason from a report, a review or a failing test.
+
 Measured results
 ----------------
 
@@ -655,15 +664,15 @@ and 27 ps of uncertainty.
    * - Figure
      - Result
      - Run
-   * - Cells after synthesis
-     - 128,627, with 17,485 flops and 51 clock gates
-     - ``synth-1``
+   * - Cells after synthesis of the frozen RTL
+     - 128,612, with 17,487 flops and 51 clock gates
+     - ``synth-2``
    * - Area after synthesis
-     - about 17,850 µm² of cells and 7,022 µm² of SRAM
-     - ``synth-1``
-   * - Die at 53% and 4:3
-     - 252.666 × 189.540 µm
-     - ``place-1``
+     - 17,866 µm² of cells and 7,022 µm² of SRAM
+     - ``synth-2``
+   * - Die at 53% and 4:3, fixed at RTL freeze
+     - 252.774 × 189.540 µm
+     - ``synth-2``
    * - Cycles per 1,000 tones, 4 lanes
      - 3,085 (limit 4,018)
      - ``test=workload``
@@ -675,19 +684,22 @@ and 27 ps of uncertainty.
      - ``test=short``
    * - Scan chains
      - 15 chains of 1,142 flops on ``clk``, one of 351 on ``cfg_clk``
-     - ``place-1``
-   * - Placed WNS at SS
-     - −2.2 ps
-     - ``place-1``
-   * - Placed TNS at SS
-     - −4.1 ps
-     - ``place-1``
-   * - Clock tree insertion and skew
-     - not yet run
-     -
-   * - Routed timing, DRC and IR drop
-     - not yet run
-     -
+     - ``place-2``
+   * - Clock insertion at SS, routed
+     - ``clk`` 302.8 to 354.5 ps, ``cfg_clk`` 327.3 to 377.9 ps
+     - ``route-3``
+   * - Clock skew at SS, routed
+     - 51.7 ps (``clk``), 50.7 ps (``cfg_clk``)
+     - ``route-3``
+   * - Clock insertion at FF, routed
+     - ``clk`` 204.5 to 239.7 ps, ``cfg_clk`` 213.3 to 238.9 ps
+     - ``route-3``
+   * - Inside part of the ``n_`` and ``s_`` paths
+     - at most 282.8 ps (``s_wdata[31]``)
+     - ``route-3``
+   * - Routed setup and hold at SS
+     - −16.8 ps and −37.3 ps, no router violation
+     - ``route-3``
    * - Sign-off
-     - not yet run
-     -
+     - SIGNOFF OPEN, with setup -18.7 ps and hold -35.7 ps at SS, one clock pin at 76.7 ps of slew, five unbuffered scan inputs, and IR drop 2.18% (VDD) and 2.60% (VSS)
+     - ``signoff-2``

@@ -118,15 +118,27 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 0
      - 137,433
      - 47,911 die
+   * - ``signoff-2``
+     - a5620a3, layout of ``route-3``
+     - whole sign-off run
+     - -18.7
+     - -70.2
+     - -35.7 (SS)
+     - \-
+     - 0
+     - \-
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
 Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
-`reset-pins <reset-pins.rst>`_.
+`reset-pins <reset-pins.rst>`_, `cts-1 <cts-1.rst>`_,
+`signoff-0 <signoff-0.rst>`_, `synth-2, place-2, cts-2 and cts-3 <cts-3.rst>`_,
+`route-3 <route-3.rst>`_, `signoff-2 <signoff-2.rst>`_.
 
-The inside part of the ``n_`` and ``s_`` paths was measured on the database
-of ``place-1`` with ``scripts/port_inside.tcl``: the worst is 683.0 ps at
-``n_awready`` against 630 ps. The five ``n_`` ready and valid pins miss, all
-through the tree of ``cfg_rst_n_sync`` from the synchronizer at the southwest
-corner to the gates beside the north pins. Every data pin lies under 250 ps.
-This stays open in ``signoff/pending``.
+The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
+was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the
+synchronizer at the southwest corner to the gate beside each north pin. With
+the pins straight from flops (commit 5f7a7ea) it was at most 305.8 ps on
+``cts-2`` and 282.8 ps at ``s_wdata[31]`` on ``route-3``, with the routed
+parasitics, against 630 ps.

@@ -33,6 +33,22 @@ Compared with ``cts-1`` (-51.6 ps at global route, -37.2 ps routed, 2 router
 violations), the split clock gates and the gap between the stacked SRAMs left
 the router clean, and the repair at global route closed most of setup.
 
+Detailed routing again
+----------------------
+
+The first database of this run was written after extraction, which drops the
+router's patches from the database in memory. Its GDS showed 32,843 V1
+enclosure markers and 27 missing wires in a sign-off run (``signoff-1``,
+stopped before its record). The routing stage now writes the database before
+it extracts, and detailed routing was run again from the saved global route
+(33 minutes)::
+
+   route: 0 router violations
+   detailed route: SS setup -18.7 ps (TNS -70.2), hold -37.3 ps
+   detailed route: FF setup 254.2 ps (TNS 0.0), hold -10.5 ps
+
+This database and its GDS went through ``signoff-2``.
+
 ECO attempt
 -----------
 

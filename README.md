@@ -5,49 +5,68 @@ modem, hardened as one ASAP7 macro (`mld`) at 1105.92 MHz. For each tone it
 takes the sample and the 2x2 channels of the serving layer and its strongest
 interferer, triangularizes the channel, enumerates up to 12 interferer
 hypotheses in four lanes, and emits 8-bit LLRs for QPSK to 256-QAM. The modem
-die abuts four instances in a column. The block is **not signed off yet**.
-The RTL passes its testbench bit for bit under the sign-off command, and the
-placed design is within 2.2 ps of the core period at SS. The inside part of
-the north ready and valid pins misses its 630 ps budget (listed in
-`signoff/pending`), and clock tree, routing, GDS and the full sign-off run are
-still to come.
+die abuts four instances in a column. The block is **not signed off**: it has
+been through the whole sign-off run on a routed layout and GDS, and the misses
+that remain are listed in `signoff/pending` and below. The RTL is frozen.
 
-![Placement of mld](runs/place-1.png)
+![Layout of mld](runs/route-3.png)
 
-Placement of run `place-1` (SRAMs dark grey, QR red, lanes blue, cyan, green
-and violet, minimum trees orange, LLR unit pink, tone and factor buffer registers
-brown, configuration black, unnamed logic light grey).
+Routed layout of run `route-3` (SRAMs dark grey, QR red, lanes blue, cyan,
+green and violet, minimum trees orange, LLR unit pink, tone and factor buffer
+registers brown, configuration black, other logic light grey).
 
 ## Targets and measured results
 
+Times are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a
+row says otherwise. SRAM timing and power rest on the kit's typical-only
+views, so figures that involve them are estimates.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 904.225 ps at SS, 5% OCV, 27 ps | placed WNS -2.2 ps, TNS -4.1 ps (ideal clocks) | `place-1`, 0c4566d |
-| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `test=workload`, 57df4a6 |
-| Bit-exact LLRs | every beat equals the model | 12 of 12 bench runs pass | `make bench`, 57df4a6 |
-| Coverage | 90% of lines and branches | 100% and 100% | `make bench`, 57df4a6 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make bench`, 57df4a6 |
-| Cells | about 50,000 (estimate), lock 100,000 | 128,627 synthesized, 129,066 placed | `place-1`, 0c4566d |
-| Outline | 4:3 at 53% | 252.666 x 189.540 um, 53.4% | `place-1`, 0c4566d |
-| SLVT share | at most 35% of cells | 21.5% placed | `place-1`, 0c4566d |
-| Inside part of `n_` and `s_` paths | at most 630 ps | 683.0 ps at `n_awready` (missed) | `place-1` (0c4566d), `scripts/port_inside.tcl` |
-| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs | `place-1` (0c4566d), `scripts/check_pin_match.tcl` |
-| Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain | `place-1` (0c4566d), `scripts/scan_shift.tcl` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, `slack`, `electrical`, `clocks` and `ir` open | `signoff-2`, a5620a3 |
+| Core clock setup | 904.225 ps | -18.7 ps at SS on 7 endpoints (missed) | `signoff-2`, a5620a3 |
+| Hold at SS, TT and FF | no miss | -35.7 ps at SS, -16.1 ps at TT, -10.5 ps at FF on `scan_in[15]` (missed) | `signoff-2`, a5620a3 |
+| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `test=workload`, 9be3fab |
+| Bit-exact LLRs | every beat equals the model | 12 of 12 bench runs pass | `make bench`, 9be3fab |
+| Coverage | 90% of lines and branches | 100% and 100% | `make bench`, 9be3fab |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make bench`, 9be3fab |
+| Cells | about 50,000 (estimate), lock 100,000 | 128,612 synthesized, 137,433 routed | `synth-2`, `route-3` |
+| Outline | 4:3 at 53% | 252.774 x 189.540 um, fixed at RTL freeze | `synth-2`, e6913a6 |
+| SLVT share | at most 35% of cells | 16.0% of cells | `route-3`, `scripts/check_floorplan.tcl` |
+| Clock insertion | at most 350 ps | `clk` 302.8 to 354.5 ps, `cfg_clk` 327.3 to 377.9 ps at SS (missed); FF within | `route-3`, `scripts/clock_check.tcl` |
+| Clock skew | at most 80 ps | 51.7 ps (`clk`), 50.7 ps (`cfg_clk`) at SS | `route-3`, `scripts/clock_check.tcl` |
+| Inside part of `n_` and `s_` paths | at most 630 ps | 282.8 ps at `s_wdata[31]` | `route-3`, `scripts/port_inside.tcl` |
+| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs | `route-3`, `scripts/check_pin_match.tcl` |
+| Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain | `place-2`, `scripts/scan_shift.tcl` |
 | Control outputs after reset | none unknown | none on RTL and synthesized netlist | `scripts/reset_xcheck.tcl` |
-| Clock insertion and skew | 350 ps and 80 ps | not measured yet | open |
-| Setup and hold with extracted parasitics | met at SS and FF | not run yet | open |
-| IR drop | 2% per rail | not run yet | open |
-| DRC, LVS | no marker beyond a stock block's | not run yet | open |
+| IR drop, per rail | at most 2% | VDD 2.18%, VSS 2.60% (missed) | `signoff-2`, a5620a3 |
+| DRC, LVS | no marker beyond a stock block's | pass (DRC on 99 of 494 windows, LVS as a metal trace, since the kit has no LVS deck) | `signoff-2`, a5620a3 |
+
+## RTL freeze
+
+The RTL is frozen at commit 5f7a7ea (three-stage reset synchronizers, handshake
+pins straight from flops). Its first synthesis (`synth-2`) gave 17,866 um2 of
+cells and 7,022 um2 of SRAM, so the die at 53% and 4:3 is 252.774 x 189.540 um,
+and this is the outline from now on. `scripts/check_floorplan.tcl` fails on any
+other die. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Using the repository
 
 The test command is `make ci`. It runs the model's own tests, checks that the
 committed case files equal the generator's output, runs the testbench with
 coverage and mutants under the sign-off command, and takes the design through
-global placement with the floorplan, pin-match and constraint checks and the
-sign-off command's early run. On a clean checkout it took 12 minutes on this
-machine's 15 cores. `make place` builds the placed database in
-`build/mld/`; each stage reruns only when the content of its inputs changes.
+global placement and scan stitching with the floorplan, pin-match, bump and
+constraint checks and the sign-off command's early run. On a clean checkout it
+took 12 minutes on this machine's 15 cores.
+
+`make signoff` rebuilds the level from a clean checkout to the GDS in
+`build/mld/final/`, runs `signoff run signoff/mld.toml` on it, and then the
+project's own checks (scan shift, four-state reset, clock insertion and skew,
+the inside part of the port paths, pin match, floorplan, SLVT share and
+routing layers). It takes about three hours with 8 threads. Each stage reruns
+only when the content of its inputs or the thread count changes, so keep
+`THREADS` the same for every `make` call on one build folder.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog,
@@ -69,12 +88,25 @@ KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in
 
 ## Open items and known weaknesses
 
-- The inside part of `n_awready`, `n_arready`, `n_wready`, `n_bvalid` and
-  `n_rvalid` is 649 to 683 ps against 630 ps. The gate beside each pin takes
-  the synchronized `cfg_rst_n` from the synchronizer at the southwest corner.
+The block is not signed off. Each miss of the sign-off command and of the
+project's checks stands in `signoff/pending` with its figure and cause:
+
+- Clock insertion at SS is 354.5 ps for `clk` and 377.9 ps for `cfg_clk`
+  against 350 ps. About 230 ps go to the trunk from the pins at the southwest
+  corner to the six taps. FF is within the limit, and skew is about 52 ps.
+- Setup misses by 18.7 ps at SS on 7 lane endpoints, and hold by 35.7 ps at
+  SS on the first flop of the `cfg_clk` scan chain. The routing stage repairs
+  on global-route parasitics. The timing ECO stage (`make eco`) repairs on the
+  extracted ones but is not yet on the path to the GDS.
+- Five scan inputs meet a flop with no buffer, and one clock pin (the first
+  stage of the `cfg_rst_n` synchronizer) has 76.7 ps of clock slew at TT
+  against 60 ps.
+- Static IR drop with the bump model is 2.18% on VDD and 2.60% on VSS against
+  2%.
+- The Liberty and LEF hand-off views are not built yet.
 - The three-carrier rate needs four lanes. Three lanes, the count nearest the
   requirements' 50,000 cells, measured 4,085 cycles per 1,000 tones (run
-  `lanes-3`). The design has about 129,000 cells, within the locked limit.
+  `lanes-3`). The design has about 137,000 cells, within the locked limit.
 - The chain on `cfg_clk` holds 351 flops against 1,142 on each `clk` chain,
   because a chain holds one clock domain only. The 10% balance holds among
   the chains of each clock.
@@ -83,7 +115,7 @@ KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in
   threshold bit of the 256-QAM compare in lane 2 that needs a residual of
   65,536 or more, and a valid bit of the minimum tree that only enables its
   clock gate.
-- The flow sessions leave `scan_en` free so that repair sees the shift
-  paths, which times them at the core period as well.
-- Hold, clock tree, routing, extracted timing, power, IR drop, DRC, LVS and
-  the Liberty views have not been run.
+- The units are not fenced. The QR's registers spread around the tone buffer,
+  and the lanes overlap instead of forming the planned 2 x 2 array.
+- The flow sessions before the tree leave `scan_en` free so that repair sees
+  the shift paths, which times them at the core period as well.
