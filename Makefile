@@ -15,7 +15,7 @@ export TMPDIR ?= /tmp
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model cases-check bench synth floorplan global-place scan place cts route eco final gds ci ci-place \
+.PHONY: all model cases-check bench synth floorplan global-place scan place cts route eco eco-vt final gds ci ci-place \
   ci-bench ci-early check-pins check-floorplan scan-check reset-check clock-check clock-check-final picture \
   bumps bumps-check port-inside-final check-final signoff project-checks clean FORCE
 
@@ -49,7 +49,8 @@ PLACE_INPUTS := $(BUILD)/scan.odb $(LIB) flow/lib/place.tcl constraints/$(BLOCK)
 CTS_INPUTS := $(BUILD)/place.odb $(LIB) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl constraints/$(BLOCK)_func.sdc
 ROUTE_INPUTS := $(BUILD)/cts.odb $(LIB) flow/lib/route.tcl constraints/$(BLOCK)_func.sdc
 ECO_INPUTS := $(BUILD)/route.odb $(LIB) flow/lib/eco.tcl constraints/$(BLOCK)_func.sdc
-FINAL_INPUTS := $(BUILD)/route.odb $(LIB) flow/lib/final.tcl constraints/$(BLOCK)_func.sdc
+ECO_VT_INPUTS := $(BUILD)/eco.odb $(LIB) flow/lib/eco_vt.tcl constraints/$(BLOCK)_func.sdc
+FINAL_INPUTS := $(BUILD)/eco_vt.odb $(LIB) flow/lib/final.tcl constraints/$(BLOCK)_func.sdc
 
 # Write a stage's stamp
 # The stamp holds the sha256 of the stage's inputs and its settings, and is
@@ -126,7 +127,6 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(LOGS)/route.log flow/lib/route.tcl
 
 # Timing ECO on the routed database
-# Not yet on the path to the GDS: its detailed routing of the changed nets did not converge (run route-3).
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
@@ -135,12 +135,21 @@ $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) -log $(LOGS)/eco.log flow/lib/eco.tcl
 
+# Threshold swap on the repaired database
+eco-vt: $(BUILD)/eco_vt.odb
+
+$(BUILD)/eco_vt.stamp: $(BUILD)/eco.odb FORCE
+	$(call stamp,$@,$(ECO_VT_INPUTS))
+
+$(BUILD)/eco_vt.odb: $(BUILD)/eco_vt.stamp
+	$(OPENROAD) -log $(LOGS)/eco_vt.log flow/lib/eco_vt.tcl
+
 # Fill, final views and the GDS
 final: $(BUILD)/final/$(BLOCK).odb
 
 gds: $(BUILD)/final/$(BLOCK).gds
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+$(BUILD)/final.stamp: $(BUILD)/eco_vt.odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS))
 
 $(BUILD)/final/$(BLOCK).odb: $(BUILD)/final.stamp
@@ -182,7 +191,7 @@ reset-check: $(BUILD)/synth/$(BLOCK).v
 
 # Project checks on the final layout
 port-inside-final: $(BUILD)/final/$(BLOCK).odb
-	ODB=$< SPEF=$(BUILD)/route.spef CLOCK_TREE_BUILT=1 $(OPENROAD) scripts/port_inside.tcl
+	ODB=$< SPEF=$(BUILD)/eco.spef CLOCK_TREE_BUILT=1 $(OPENROAD) scripts/port_inside.tcl
 
 check-final: $(BUILD)/final/$(BLOCK).odb
 	DESIGN_FILE=$< $(OPENROAD) scripts/check_pin_match.tcl

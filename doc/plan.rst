@@ -621,12 +621,12 @@ Power grid
 
 Cell rails run on M1 and M2, fed by M5 and M6 straps at a 5.4 µm pitch as in
 the kit's own grid. The upper mesh is M7 (vertical, 10.8 µm pitch), M8
-(horizontal) and M9 (vertical), both 1.6 µm wide at a 12.6 µm pitch. The M9
-straps run the full height, so abutted instances share them. Each SRAM gets M5
-straps over its M4 supply pins. Signals stay on M1 to M7. At half this density
-above M6, a static estimate of the drop at the default activity read 4.9%,
-against 2.7% with it, because the rows south of the SRAM block draw the most
-current through the fewest straps.
+(horizontal) and M9 (vertical), both 2 µm wide at a 7.2 µm pitch. 2 µm is the
+widest strap that the kit allows on M8 and M9. The M9 straps run the full
+height, so abutted instances share them. Each SRAM gets M5 straps over its M4
+supply pins. Signals stay on M1 to M7. With 1.6 µm straps at a 12.6 µm pitch
+the drop read 2.18% on VDD and 2.60% on VSS (run ``signoff-2``), most of it
+along M9 between the last bump row of a rail and the die's edge.
 
 Static drop is at most 2% per rail at TT with the testbench workload, which is
 14 mV at 0.7 V. This is the macro's own share, since the drops of the macro

@@ -19,8 +19,8 @@ proc report_slack {label} {
 }
 
 # Time with the extracted parasitics
-# The placement estimate is made first only to set how the repair estimates the nets that it changes, since
-# the database's guides cannot serve as global routes. The SPEF then replaces it on every routed net.
+# The placement estimate is made first only to set how the repair estimates the nets that it changes. The
+# SPEF then replaces it on every routed net.
 estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/route.spef
@@ -28,31 +28,114 @@ foreach corner {SS FF} {
 report_slack "eco before"
 
 # Record every cell
+# A cell counts as changed when its master, its place or the net on any of its pins changes, since pin swaps
+# keep the first two.
+proc signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
 array set before {}
 foreach inst [$db_block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  set before([$inst getName]) [signature $inst]
 }
 
 proc unchanged {inst} {
   global before
   set name [$inst getName]
-  return [expr {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+  return [expr {[info exists before($name)] && $before($name) eq [signature $inst]}]
 }
+
+# Start the incremental global route
+# The routed nets keep their guides, and only the nets that the repairs below change are routed again.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+# Split long clock leaf wires
+# A register whose clock wire from its leaf buffer degrades the slew by more than 25 ps at the slow corner
+# gets a leaf buffer of its own half-way along that wire. The reset synchronizer's first stage stood 130 um
+# from its leaf buffer, with 76.7 ps of clock slew at TT against 60 (run route-3).
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set port_buffer BUFx2_ASAP7_75t_R
+set dbu [$db_block getDbUnitsPerMicron]
+set split 0
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */clk]] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set degradation [expr {[get_property $pin slew_max] - [get_property $driver slew_max]}]
+  if {$degradation <= 25} {
+    continue
+  }
+  set sink_inst [$db_block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set driver_inst [$db_block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set sink_box [$sink_inst getBBox]
+  set driver_box [$driver_inst getBBox]
+  set x [expr {([$sink_box xMin] + [$driver_box xMin]) / 2.0 / $dbu}]
+  set y [expr {([$sink_box yMin] + [$driver_box yMin]) / 2.0 / $dbu}]
+  puts [format "eco: %s clock slew degraded %.1f ps along its wire, buffered at (%.1f, %.1f)" \
+    [get_full_name $pin] $degradation $x $y]
+  insert_buffer -buffer_cell $clock_buffer -net [get_full_name $net] -load_pins $pin -location [list $x $y] \
+    -buffer_name eco_clkbuf_$split -net_name eco_clknet_$split
+  incr split
+}
+puts "eco: $split clock wires split"
+
+# Buffer every data input
+# The chains are stitched after the inputs got their buffers, so five scan inputs met a flop's scan input
+# directly (run signoff-2). An input whose loads are not one buffer gets a buffer at its pin.
+set port_buffers 0
+foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+  set bterm [$db_block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+    -buffer_name eco_input_$port_buffers -net_name eco_input_net_$port_buffers
+  puts "eco: [get_full_name $port] buffered"
+  incr port_buffers
+}
+puts "eco: $port_buffers inputs buffered"
+
+# Repair slew and capacitance with the test inputs free
+# The scan enable's leaves in lane 0 read 345 ps of slew against 320 at SS in the sign-off (run route-3),
+# where this tool's extraction reads 299 ps on the same pins, so the repair keeps a fifth of each limit in hand.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Repair hold on the functional paths
 # The test inputs are held, so the data inputs of the scan flops are timed and setup is kept.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 # Repair hold on the shift paths
 # With both test inputs at 1 only the scan inputs of the flops are timed. Their setup at the core period is
 # not a path that the block has, since shift runs at 10 ns, so setup is not held back here.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -allow_setup_violations
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Repair setup by sizing alone
-# Rebuffering needs global routes, which a routed database does not keep.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Rebuffering would move many cells of a routed design.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # Legalize the new and resized cells
 # Every other cell is locked, so no routed wire but those of the changed nets needs a new route.
@@ -71,66 +154,50 @@ check_placement
 global_connect
 check_supplies
 
-# Clear the wires of the changed nets
-# A net loses its wires when one of its cells is new, resized or moved, or stands beside such a cell in its
-# row or the rows above and below. The router found no access point on an untouched neighbour's pin when
-# that pin's wires were kept (DRT-1231), so the neighbours' nets are routed again as well.
-set dbu [$db_block getDbUnitsPerMicron]
-set row_height [expr {round(0.27 * $dbu)}]
-set reach [expr {round(1.0 * $dbu)}]
-set rows {}
-foreach inst [$db_block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-set changed_nets {}
+# Count the changed cells
 set changed_cells 0
-set touched_cells {}
 foreach inst [$db_block getInsts] {
-  if {[unchanged $inst]} {
-    continue
-  }
-  incr changed_cells
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry x0 x1 other
-      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-        dict set touched_cells [$other getName] $other
-      }
-    }
+  if {![unchanged $inst]} {
+    incr changed_cells
   }
 }
-dict for {name inst} $touched_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $changed_cells cells new, resized or moved, [dict size $touched_cells] cells with their neighbours, [dict size $changed_nets] nets to route again"
+puts "eco: $changed_cells cells new, resized, moved or reconnected"
 
 # Give the changed nets global routes
-# The repair's new and changed nets have no guides, and the routed nets keep their wires. The settings are
-# those of the routing stage.
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-# Route the changed nets
+# Clear every signal wire
+# Routing only the changed nets and their neighbours' nets stopped in the third pass with DRT-1231, on a
+# pin of an unchanged flop whose net was rerouted beside new cells (run eco-2). Every net is routed again
+# along its kept or new guides instead.
+set cleared 0
+foreach net [$db_block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets cleared"
+
+# Route every net
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# Repair antennas, as after the first detailed route
+for {set pass 0} {$pass < 3} {incr pass} {
+  set violations [check_antennas -report_file $report_dir/antenna_eco.txt]
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -jumper_only
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+if {[check_antennas] > 0} {
+  fail "antenna violations remain after the ECO"
+}
+
+# Save the repaired database before extraction, which drops the router's patches (see the routing stage)
 puts "eco: [detailed_route_num_drvs] router violations"
+finish_stage eco $build_dir/eco.odb
 
 # Time the repaired design
 define_process_corner -ext_model_index 0 X
@@ -142,4 +209,3 @@ foreach corner {SS FF} {
 report_slack "eco after"
 report_checks -scenes SS -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/eco_paths.txt
 report_checks -scenes FF -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/eco_hold_paths.txt
-finish_stage eco $build_dir/eco.odb

@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 
 read_libraries SS
-read_db $build_dir/route.odb
+read_db $build_dir/eco_vt.odb
 set final_dir $build_dir/final
 file mkdir $final_dir
 
