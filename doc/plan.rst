@@ -686,20 +686,24 @@ and 27 ps of uncertainty.
      - 15 chains of 1,142 flops on ``clk``, one of 351 on ``cfg_clk``
      - ``place-2``
    * - Clock insertion at SS, routed
-     - ``clk`` 302.8 to 354.5 ps, ``cfg_clk`` 327.3 to 377.9 ps
-     - ``route-3``
+     - ``clk`` 305.5 to 356.1 ps, ``cfg_clk`` 328.0 to 396.3 ps
+     - ``route-4``
    * - Clock skew at SS, routed
-     - 51.7 ps (``clk``), 50.7 ps (``cfg_clk``)
-     - ``route-3``
+     - 50.7 ps (``clk``), 68.3 ps (``cfg_clk``)
+     - ``route-4``
    * - Clock insertion at FF, routed
-     - ``clk`` 204.5 to 239.7 ps, ``cfg_clk`` 213.3 to 238.9 ps
-     - ``route-3``
+     - ``clk`` 206.5 to 240.6 ps, ``cfg_clk`` 214.1 to 249.6 ps
+     - ``route-4``
    * - Inside part of the ``n_`` and ``s_`` paths
-     - at most 282.8 ps (``s_wdata[31]``)
-     - ``route-3``
-   * - Routed setup and hold at SS
-     - −16.8 ps and −37.3 ps, no router violation
-     - ``route-3``
+     - at most 288.6 ps (``s_wdata[31]``)
+     - ``route-4``
+   * - Setup and hold at SS after the timing ECO
+     - +4.4 ps and +17.8 ps, no router violation
+     - ``route-4``
+   * - Static IR drop at TT
+     - 1.59% (VDD) and 1.28% (VSS)
+     - ``signoff-3``
    * - Sign-off
-     - SIGNOFF OPEN, with setup -18.7 ps and hold -35.7 ps at SS, one clock pin at 76.7 ps of slew, five unbuffered scan inputs, and IR drop 2.18% (VDD) and 2.60% (VSS)
-     - ``signoff-2``
+     - not signed off: timing, power and IR drop pass, 19 nets open on M1
+       and 11 clock pins at up to 62.4 ps of slew at TT
+     - ``signoff-3``

@@ -9,9 +9,9 @@ die abuts four instances in a column. The block is **not signed off**: it has
 been through the whole sign-off run on a routed layout and GDS, and the misses
 that remain are listed in `signoff/pending` and below. The RTL is frozen.
 
-![Layout of mld](runs/route-3.png)
+![Layout of mld](runs/route-4.png)
 
-Routed layout of run `route-3` (SRAMs dark grey, QR red, lanes blue, cyan,
+Routed layout of run `route-4` (SRAMs dark grey, QR red, lanes blue, cyan,
 green and violet, minimum trees orange, LLR unit pink, tone and factor buffer
 registers brown, configuration black, other logic light grey).
 
@@ -23,24 +23,24 @@ views, so figures that involve them are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, `slack`, `electrical`, `clocks` and `ir` open | `signoff-2`, a5620a3 |
-| Core clock setup | 904.225 ps | -18.7 ps at SS on 7 endpoints (missed) | `signoff-2`, a5620a3 |
-| Hold at SS, TT and FF | no miss | -35.7 ps at SS, -16.1 ps at TT, -10.5 ps at FF on `scan_in[15]` (missed) | `signoff-2`, a5620a3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; 19 open nets fail `routing`, `lvs` and `parasitics` (now listed), `clocks` open, and `slack`, `electrical` and `ir` failed only on stale pending rows (now removed) | `signoff-3`, c9bef97 |
+| Core clock setup | 904.225 ps | +6.1 ps at SS | `signoff-3`, c9bef97 |
+| Hold at SS, TT and FF | no miss | +19.4 ps at SS, +14.4 ps at TT, +4.9 ps at FF | `signoff-3`, c9bef97 |
 | Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `test=workload`, 9be3fab |
 | Bit-exact LLRs | every beat equals the model | 12 of 12 bench runs pass | `make bench`, 9be3fab |
 | Coverage | 90% of lines and branches | 100% and 100% | `make bench`, 9be3fab |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make bench`, 9be3fab |
-| Cells | about 50,000 (estimate), lock 100,000 | 128,612 synthesized, 137,433 routed | `synth-2`, `route-3` |
+| Cells | about 50,000 (estimate), lock 100,000 | 128,612 synthesized, 137,942 routed | `synth-2`, `route-4` |
 | Outline | 4:3 at 53% | 252.774 x 189.540 um, fixed at RTL freeze | `synth-2`, e6913a6 |
-| SLVT share | at most 35% of cells | 16.0% of cells | `route-3`, `scripts/check_floorplan.tcl` |
-| Clock insertion | at most 350 ps | `clk` 302.8 to 354.5 ps, `cfg_clk` 327.3 to 377.9 ps at SS (missed); FF within | `route-3`, `scripts/clock_check.tcl` |
-| Clock skew | at most 80 ps | 51.7 ps (`clk`), 50.7 ps (`cfg_clk`) at SS | `route-3`, `scripts/clock_check.tcl` |
-| Inside part of `n_` and `s_` paths | at most 630 ps | 282.8 ps at `s_wdata[31]` | `route-3`, `scripts/port_inside.tcl` |
-| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs | `route-3`, `scripts/check_pin_match.tcl` |
-| Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain | `place-2`, `scripts/scan_shift.tcl` |
+| SLVT share | at most 35% of cells | 20.7% of cells | `route-4`, `scripts/check_floorplan.tcl` |
+| Clock insertion | at most 350 ps | `clk` 305.5 to 356.1 ps, `cfg_clk` 328.0 to 396.3 ps at SS (missed); FF within | `route-4`, `scripts/clock_check.tcl` |
+| Clock skew | at most 80 ps | 50.7 ps (`clk`), 68.3 ps (`cfg_clk`) at SS | `route-4`, `scripts/clock_check.tcl` |
+| Inside part of `n_` and `s_` paths | at most 630 ps | 288.6 ps at `s_wdata[31]` | `route-4`, `scripts/port_inside.tcl` |
+| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs | `route-4`, `scripts/check_pin_match.tcl` |
+| Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain | `route-4` scan netlist, `scripts/scan_shift.tcl` |
 | Control outputs after reset | none unknown | none on RTL and synthesized netlist | `scripts/reset_xcheck.tcl` |
-| IR drop, per rail | at most 2% | VDD 2.18%, VSS 2.60% (missed) | `signoff-2`, a5620a3 |
-| DRC, LVS | no marker beyond a stock block's | pass (DRC on 99 of 494 windows, LVS as a metal trace, since the kit has no LVS deck) | `signoff-2`, a5620a3 |
+| IR drop, per rail | at most 2% | VDD 1.59%, VSS 1.28% | `signoff-3`, c9bef97 |
+| DRC, LVS | no marker beyond a stock block's | DRC passes on 99 of 494 windows; LVS (a metal trace, since the kit has no LVS deck) finds 19 open nets (missed) | `signoff-3`, c9bef97 |
 
 ## RTL freeze
 
@@ -64,7 +64,7 @@ took 12 minutes on this machine's 15 cores.
 `build/mld/final/`, runs `signoff run signoff/mld.toml` on it, and then the
 project's own checks (scan shift, four-state reset, clock insertion and skew,
 the inside part of the port paths, pin match, floorplan, SLVT share and
-routing layers). It takes about three hours with 8 threads. Each stage reruns
+routing layers). It takes about three and a half hours with 8 threads. Each stage reruns
 only when the content of its inputs or the thread count changes, so keep
 `THREADS` the same for every `make` call on one build folder.
 
@@ -91,22 +91,21 @@ KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in
 The block is not signed off. Each miss of the sign-off command and of the
 project's checks stands in `signoff/pending` with its figure and cause:
 
-- Clock insertion at SS is 354.5 ps for `clk` and 377.9 ps for `cfg_clk`
+- Clock insertion at SS is 356.1 ps for `clk` and 396.3 ps for `cfg_clk`
   against 350 ps. About 230 ps go to the trunk from the pins at the southwest
-  corner to the six taps. FF is within the limit, and skew is about 52 ps.
-- Setup misses by 18.7 ps at SS on 7 lane endpoints, and hold by 35.7 ps at
-  SS on the first flop of the `cfg_clk` scan chain. The routing stage repairs
-  on global-route parasitics. The timing ECO stage (`make eco`) repairs on the
-  extracted ones but is not yet on the path to the GDS.
-- Five scan inputs meet a flop with no buffer, and one clock pin (the first
-  stage of the `cfg_rst_n` synchronizer) has 76.7 ps of clock slew at TT
-  against 60 ps.
-- Static IR drop with the bump model is 2.18% on VDD and 2.60% on VSS against
-  2%.
+  corner to the six taps, and the latest `cfg_clk` pin sits behind the ECO
+  stage's leaf buffer. FF is within the limit, and skew is at most 68.3 ps.
+- The scan shift check runs on the netlist stitched after placement. The
+  buffers that the ECO stage puts on five scan inputs are not in it.
+- 19 nets are open on M1 in the final layout, so the routing, LVS and
+  parasitics checks fail. The timing ECO stage routes every net again along its guides, and its
+  router reported no violation. The cause was not found in this pass.
+- 11 clock pins exceed 60 ps of clock slew at TT, worst 62.4 ps, after the
+  ECO stage's full reroute.
 - The Liberty and LEF hand-off views are not built yet.
 - The three-carrier rate needs four lanes. Three lanes, the count nearest the
   requirements' 50,000 cells, measured 4,085 cycles per 1,000 tones (run
-  `lanes-3`). The design has about 137,000 cells, within the locked limit.
+  `lanes-3`). The design has about 138,000 cells, within the locked limit.
 - The chain on `cfg_clk` holds 351 flops against 1,142 on each `clk` chain,
   because a chain holds one clock domain only. The 10% balance holds among
   the chains of each clock.
