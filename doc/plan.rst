@@ -704,6 +704,6 @@ and 27 ps of uncertainty.
      - 1.59% (VDD) and 1.28% (VSS)
      - ``signoff-3``
    * - Sign-off
-     - not signed off: timing, power and IR drop pass, 19 nets open on M1
+     - SIGNOFF OPEN: timing, power and IR drop pass, 19 nets open on M1
        and 11 clock pins at up to 62.4 ps of slew at TT
-     - ``signoff-3``
+     - ``signoff-4``

@@ -13,8 +13,10 @@ The verdict::
 ``slack``, ``electrical`` and ``ir`` failed only on their stale rows in
 ``signoff/pending``. ``routing``, ``lvs`` and ``parasitics`` failed on the 19
 open nets, which had no row. The rows are now brought up to date, so the
-misses of this layout are listed and the next run reads OPEN where nothing
-else changes.
+misses of this layout are listed. A second whole run on the same layout with
+the updated rows (``signoff-4``, commit bf9e107, recorded) gave::
+
+   SIGNOFF OPEN mld (not signed off): 24 passed; open: routing, lvs, parasitics, clocks
 
 .. list-table::
    :header-rows: 1

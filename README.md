@@ -23,7 +23,7 @@ views, so figures that involve them are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; 19 open nets fail `routing`, `lvs` and `parasitics` (now listed), `clocks` open, and `slack`, `electrical` and `ir` failed only on stale pending rows (now removed) | `signoff-3`, c9bef97 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; `routing`, `lvs` and `parasitics` open on 19 open nets, `clocks` open on 11 pins at up to 62.4 ps | `signoff-4`, bf9e107 (layout of c9bef97) |
 | Core clock setup | 904.225 ps | +6.1 ps at SS | `signoff-3`, c9bef97 |
 | Hold at SS, TT and FF | no miss | +19.4 ps at SS, +14.4 ps at TT, +4.9 ps at FF | `signoff-3`, c9bef97 |
 | Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `test=workload`, 9be3fab |
