@@ -68,3 +68,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_ktone"
 max = 4018
+
+# Outline fixed at RTL freeze: 252.774 x 189.540 um, 4:3 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 47911
