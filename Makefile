@@ -16,7 +16,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all model cases-check bench synth floorplan global-place scan place cts route eco eco-vt final gds ci ci-place \
-  ci-bench ci-early check-pins check-floorplan scan-check reset-check clock-check clock-check-final picture \
+  ci-bench ci-early check-pins scan-check-final check-floorplan scan-check reset-check clock-check clock-check-final picture \
   bumps bumps-check port-inside-final check-final signoff project-checks clean FORCE
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -184,6 +184,10 @@ check-floorplan: $(BUILD)/place.odb
 scan-check: $(BUILD)/scan.odb
 	NETLIST=$(BUILD)/scan/$(BLOCK).v CHAINS=$(BUILD)/scan/chains.txt tclsh scripts/scan_shift.tcl
 
+# Shift through every chain of the final netlist, with the timing ECO's buffers
+scan-check-final: $(BUILD)/final/$(BLOCK).odb
+	NETLIST=$(BUILD)/final/$(BLOCK).v CHAINS=$(BUILD)/scan/chains.txt OUT=$(BUILD)/scan_shift_final tclsh scripts/scan_shift.tcl
+
 # Four-state reset check on the RTL and the synthesized netlist
 reset-check: $(BUILD)/synth/$(BLOCK).v
 	tclsh scripts/reset_xcheck.tcl rtl
@@ -202,7 +206,7 @@ check-final: $(BUILD)/final/$(BLOCK).odb
 # the same database. Every check runs even after another has failed, and the target fails if any did.
 project-checks:
 	@failed=0; \
-	for target in scan-check reset-check clock-check-final port-inside-final check-final; do \
+	for target in scan-check-final reset-check clock-check-final port-inside-final check-final; do \
 	  $(MAKE) $$target || { echo "project-checks: $$target FAILED"; failed=1; }; \
 	done; \
 	exit $$failed

@@ -193,6 +193,16 @@ candidate is c = (v(wI + pI), v(wQ + pQ)).
 Lane *l* takes slots l, l + LANES and l + 2 LANES (below 12) in successive
 cycles of the tone.
 
+Each slot reaches its lane as an 8-bit descriptor: the magnitude and sign of
+the real and imaginary level offsets, the exists bit and a flag for slot 0.
+Every lane copy registers the same format, so some of its bits are constant
+or repeat another bit at four lanes, and synthesis removes them (run
+``synth-2``). The flag is 1 in lane 0's first slot and 0 in every other. Slots
+4, 1 and 5 exist at every modulation, since their positions (0, 1), (1, 0) and
+(1, 1) lie inside the QPSK raster. Slots 4 and 8 of lane 0 both take a real
+position of 0, so their real magnitude and sign bits are equal, and the
+registers of slot 8 merge with those of slot 4.
+
 Metrics
 ~~~~~~~
 

@@ -5,7 +5,7 @@ set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/mld/scan/
 set chain_file [expr {[info exists env(CHAINS)] ? $env(CHAINS) : "build/mld/scan/chains.txt"}]
 set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform_dir $flow_home/platforms/asap7
-set out build/mld/scan_shift
+set out [expr {[info exists env(OUT)] ? $env(OUT) : "build/mld/scan_shift"}]
 file mkdir $out
 
 proc fail {message} {
@@ -89,8 +89,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $handle
 
+# Drop the physical cells
+# A routed netlist holds hundreds of thousands of fillers and taps, which have no function and no model.
+set handle [open $netlist]
+set filtered [open $out/netlist.v w]
+set dropped 0
+set gate_masters {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*(FILLER|TAPCELL|DECAP)\w* \S+ \(\);$} $line]} {
+    incr dropped
+    continue
+  }
+  if {[regexp {^\s*(ICG\w+) } $line -> master] && $master ni $gate_masters} {
+    lappend gate_masters $master
+  }
+  puts $filtered $line
+}
+close $handle
+close $filtered
+puts "scan_shift: $dropped physical cells dropped, clock gates [join $gate_masters {, }]"
+
+# Write a model for every clock gate size
+# Liberty gives no model for the clock gate, so tests/models supplies one, and every size and threshold
+# flavour shares its function.
+set handle [open tests/models/ICGx1_ASAP7_75t_R.v]
+set gate_model [read $handle]
+close $handle
+set handle [open $out/clock_gates.v w]
+foreach master $gate_masters {
+  puts $handle [string map [list "module ICGx1_ASAP7_75t_R" "module $master"] $gate_model]
+}
+close $handle
+
 # Build cell models from the kit's Liberty
-# Liberty gives no model for the clock gate, so tests/models supplies it.
 puts "scan_shift: cell models from Liberty"
 set commands {}
 foreach file [concat [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{L,R,SL}VT_TT_nldm_2*.lib.gz] \
@@ -114,7 +145,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 
 # Compile
 puts "scan_shift: compiling with Icarus"
-set sources [list scripts/scan_shift_tb.sv $netlist $out/cells.v tests/models/ICGx1_ASAP7_75t_R.v \
+set sources [list scripts/scan_shift_tb.sv $out/netlist.v $out/cells.v $out/clock_gates.v \
                $out/fakeram_256x128.v $out/fakeram_256x64.v]
 if {[catch {exec iverilog -g2012 -s scan_shift_tb -I$out -o $out/sim.vvp {*}$sources >& $out/compile.log}]} {
   puts [exec grep -m 20 -i error $out/compile.log]
