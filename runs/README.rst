@@ -158,6 +158,16 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 0, 19 open nets
      - \-
      - 47,911 die
+   * - ``signoff-5``
+     - 97c6bf6, layout of ``route-4`` with the threshold swap repaired
+     - whole sign-off run
+     - +4.4
+     - 0
+     - +4.9 (FF)
+     - \-
+     - 0
+     - 137,942
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
@@ -165,7 +175,8 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `reset-pins <reset-pins.rst>`_, `cts-1 <cts-1.rst>`_,
 `signoff-0 <signoff-0.rst>`_, `synth-2, place-2, cts-2 and cts-3 <cts-3.rst>`_,
 `route-3 <route-3.rst>`_, `signoff-2 <signoff-2.rst>`_,
-`route-4, eco-2 <route-4.rst>`_, `signoff-3 and signoff-4 <signoff-3.rst>`_.
+`route-4, eco-2 <route-4.rst>`_, `signoff-3 and signoff-4 <signoff-3.rst>`_,
+`signoff-5 <signoff-5.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the

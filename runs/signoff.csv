@@ -7,8 +7,8 @@ mld,excepted_endpoints,0
 mld,exceptions,4
 mld,hold_slack_ns,0.004938
 mld,period_ns,0.904225
-mld,power_mw,101.272
-mld,setup_slack_ns,0.006082
+mld,power_mw,101.276
+mld,setup_slack_ns,0.00443
 mld,synth_cells,128612
 mld,timed_endpoints,73010
-mld,wire_length_um,602494
+mld,wire_length_um,602696
