@@ -166,18 +166,34 @@ puts "eco: $changed_cells cells new, resized, moved or reconnected"
 # Give the changed nets global routes
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-# Clear every signal wire
+# Clear every signal wire but the unchanged clock nets'
 # Routing only the changed nets and their neighbours' nets stopped in the third pass with DRT-1231, on a
-# pin of an unchanged flop whose net was rerouted beside new cells (run eco-2). Every net is routed again
-# along its kept or new guides instead.
+# pin of an unchanged flop whose net was rerouted beside new cells (run eco-2). Every data net is routed
+# again along its kept or new guides instead. A clock net whose cells are all unchanged keeps its wires,
+# since the full reroute lengthened leaf wires to 62.4 ps of clock slew at TT (run signoff-3).
 set cleared 0
+set kept_clocks 0
 foreach net [$db_block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
   }
+  if {[$net getSigType] eq "CLOCK"} {
+    set changed 0
+    foreach iterm [$net getITerms] {
+      if {![unchanged [$iterm getInst]]} {
+        set changed 1
+        break
+      }
+    }
+    if {!$changed} {
+      incr kept_clocks
+      continue
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-puts "eco: wires of $cleared nets cleared"
+puts "eco: wires of $cleared nets cleared, $kept_clocks clock nets kept"
 
 # Route every net
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
