@@ -177,7 +177,120 @@ def case_workload(rng):
     return case
 
 
-CASES = [case_modulations, case_channels, case_stream, case_midwrite, case_short, case_workload]
+# Lane 2 residuals
+
+LANES = 4
+
+
+def lane_residuals(data, cfg, lane):
+    """R11 and the real serving residuals of the candidates that one lane takes."""
+    factor = model.qr(model.unpack_tone(data), cfg["smod"], min(cfg["imod"], 2))
+    residuals = []
+    for slot, candidate in enumerate(model.candidate_slots(factor, cfg["imod"])):
+        if candidate is None or slot % LANES != lane:
+            continue
+        r12 = factor["R12"]
+        residuals.append(factor["Z1"][0] - (r12[0] * candidate[0] - r12[1] * candidate[1]))
+    return factor["R11"], residuals
+
+
+def folded(residual):
+    return residual if residual >= 0 else -residual - 1
+
+
+def require(condition, message):
+    if not condition:
+        raise ValueError("residuals case: " + message)
+
+
+def case_residuals(rng):
+    case = Case("residuals", "largest lane 2 residuals at the largest R11, 256-QAM thresholds, extreme radii")
+    full = (-32768, -32768)
+    top = (32767, 32767)
+    values = [model.register_from_cfg(3, 2, 0, 0xFFFFF), model.register_from_cfg(3, 1, 4, 0),
+              model.register_from_cfg(1, 2, 7, 0xFFFFF), model.register_from_cfg(3, 2, 2, 1)]
+    for index, value in enumerate(values):
+        case.set(index, value)
+
+    # These tones come from a search over full-scale words for the largest
+    # real residual at the slots of lane 2. At R11 = 2,514, the largest that
+    # 256-QAM gives, the first two reach -68,102 and +68,159 under 64-QAM and
+    # the last two -63,853 and +63,851 under 16-QAM, so the 64-QAM ones set
+    # bit 16 of the folded residual.
+    largest = [
+        model.pack_tone(top, top, full, full, (-32768, 32361), (-32768, 32354)),
+        model.pack_tone((-32761, -32768), full, full, full, (-32768, 32767), (-32768, 32767)),
+        model.pack_tone(top, top, full, full, (-32767, 32767), (-32768, 32767)),
+        model.pack_tone((-32768, -32755), full, full, full, (-32768, 32767), (-32768, 32767)),
+    ]
+    serving = model.cfg_from_register(values[0])
+    for data in largest[:2]:
+        r11, residuals = lane_residuals(data, serving, 2)
+        require(r11 == 2514 and any(folded(value) >= 65536 for value in residuals),
+                "a largest tone lost its lane 2 residual")
+
+    # Put folded residuals of 10 R11 - 1, 10 R11, 12 R11 - 1 and 12 R11 on
+    # every slot of lane 2. A sample parallel to the serving column and no
+    # interferer column make every residual equal to Z1.
+    thresholds = []
+    for level in (10, 12):
+        edge = level * 2514
+        for value in (edge - 1, edge, -edge, -edge - 1):
+            thresholds.append(model.pack_tone((-value, -value), (-value, -value), full, full, (0, 0), (0, 0)))
+    for data in thresholds:
+        r11, residuals = lane_residuals(data, serving, 2)
+        edges = (25139, 25140, 30167, 30168)
+        require(r11 == 2514 and residuals and all(folded(value) in edges for value in residuals),
+                "a threshold tone missed its residual")
+
+    # Scale the serving column down to R11 = 6,008 at QPSK. The folded
+    # residual then lies between 65,536 and 12 R11, where the compare with
+    # 10 R11 reads bit 16, but QPSK uses no level above 1.
+    scaled = []
+    for data in largest[:2]:
+        words = model.unpack_tone(data)
+        scaled.append(model.pack_tone(words["y0"], words["y1"], (-19000, -19000), (-19000, -19000),
+                                      words["hi0"], words["hi1"]))
+    qpsk = model.cfg_from_register(values[2])
+    for data in scaled:
+        r11, residuals = lane_residuals(data, qpsk, 2)
+        require(r11 == 6008 and any(65536 <= folded(value) < 12 * r11 for value in residuals),
+                "a scaled tone left the range between 65,536 and 12 R11")
+
+    parallel = [
+        model.pack_tone(full, full, full, full, full, full),
+        model.pack_tone(top, top, full, full, top, top),
+        model.pack_tone(full, top, full, full, full, full),
+    ]
+
+    case.segment(0, largest + thresholds + parallel)
+    case.segment(1, largest + thresholds + parallel)
+    case.segment(2, scaled + largest + parallel)
+    case.segment(3, largest + thresholds + parallel)
+    return case
+
+
+# Input spacing
+
+def case_spacing(rng):
+    case = Case("spacing", "blocks that fill one tone half while the QR reads the other, short segments between them")
+    values = [model.register_from_cfg(3, 2, 7, 0xFFFFF), model.register_from_cfg(2, 1, 6, 300000),
+              model.register_from_cfg(1, 0, 5, 0xFFFFF), model.register_from_cfg(0, 2, 3, 50000)]
+    for index, value in enumerate(values):
+        case.set(index, value)
+
+    # Mix long blocks and short segments, so that a half is refilled with
+    # fewer tones than it held before and then with more
+    lengths = [120, 90, 1, 1, 120, 30, 2, 120, 100, 1, 3, 60]
+    for number, length in enumerate(lengths):
+        index = number % 4
+        cfg = model.cfg_from_register(values[index])
+        case.segment(index, [channel_tone(rng, cfg["smod"], cfg["imod"], snr_db=12) for _ in range(length)])
+    return case
+
+
+CASES = [case_modulations, case_channels, case_stream, case_midwrite, case_short, case_workload, case_residuals,
+         case_spacing]
 
 
 def main():

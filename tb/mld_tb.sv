@@ -1219,6 +1219,7 @@ module mld_tb;
   // Drive tones
 
   tone_item_t tone_queue[$];
+  int tone_gaps[$];
   int tone_gap_max = 0;
   bit tone_hold = 0;
   bit tone_ready_now = 0;
@@ -1230,7 +1231,9 @@ module mld_tb;
       @(negedge clk);
       if (tone_valid && tone_ready_now) begin
         tone_valid = 1'b0;
-        if (tone_gap_max > 0 && $urandom_range(1, 0) == 1)
+        if (tone_gaps.size() > 0)
+          gap = tone_gaps.pop_front();
+        else if (tone_gap_max > 0 && $urandom_range(1, 0) == 1)
           gap = int'($urandom_range(tone_gap_max, 1));
       end
       if (!tone_valid) begin
@@ -1256,18 +1259,36 @@ module mld_tb;
     end
   end
 
-  // Take beats: mode 0 always ready, 1 random stalls, 2 driven by the run
+  // Take beats: mode 0 always ready, 1 random stalls, 2 driven by the run, 3 one ready cycle
+  // in every 4 to 7 cycles
 
   int llr_mode = 0;
+  int ready_pulses = 0;
+  int dry_pulses = 0;
+  bit pulse_armed = 0;
 
   initial begin
     int stall;
     int run;
+    int phase;
     stall = 0;
     run = 0;
+    phase = 0;
     forever begin
       @(negedge clk);
-      if (llr_mode == 0) begin
+      if (llr_mode == 3) begin
+        // Count ready cycles that found no beat while tones still wait at the input
+        if (seen_llr_ready) begin
+          if (seen_llr_valid)
+            pulse_armed = 1;
+          else if (pulse_armed && tone_queue.size() > 0)
+            dry_pulses++;
+        end
+        llr_ready = (phase == 0);
+        if (phase == 0)
+          ready_pulses++;
+        phase = (phase + 1 < 4 + (ready_pulses / 16) % 4) ? phase + 1 : 0;
+      end else if (llr_mode == 0) begin
         llr_ready = 1'b1;
       end else if (llr_mode == 1) begin
         if (stall > 0) begin
@@ -1582,6 +1603,31 @@ module mld_tb;
     wait_idle();
   endtask
 
+  // Play a case with no gap inside a segment and 0 to 12 idle cycles after each segment end
+  task automatic play_spaced();
+    int sent;
+    int ends;
+    sent = 0;
+    ends = 0;
+    foreach (case_steps[i]) begin
+      if (case_steps[i].is_set) begin
+        if (sent > 0)
+          wait_accepted();
+        write_set(case_steps[i].set_index, case_steps[i].value);
+      end else begin
+        tone_queue.push_back(case_tones[case_steps[i].tone]);
+        if (case_tones[case_steps[i].tone].last) begin
+          tone_gaps.push_back(ends % 13);
+          ends++;
+        end else begin
+          tone_gaps.push_back(0);
+        end
+        sent++;
+      end
+    end
+    wait_idle();
+  endtask
+
   // Queue an item with its own set and segment end
   task automatic push_tone(tone_item_t item, int set_index, bit last);
     item.set_index = 2'(set_index);
@@ -1713,6 +1759,9 @@ module mld_tb;
   task automatic run_channels();
     load_case("channels");
     play_case();
+    note("largest residuals and level thresholds in lane 2");
+    load_case("residuals");
+    play_case();
     check_status_quiet();
     check_counters();
   endtask
@@ -1763,6 +1812,26 @@ module mld_tb;
     note($sformatf("input stalled with %0d beats outstanding", expected.size()));
     llr_mode = 1;
     wait_idle();
+
+    // An output that takes one beat every P cycles makes the demapper issue
+    // tones P cycles apart. P = 4 and 5 leave one and two idle slots in the
+    // lanes, whose stale stages then reach the minimum trees right after a
+    // tone's last slot.
+    note("spacing case with one ready cycle in every 4 to 7");
+    tone_gap_max = 0;
+    load_case("spacing");
+    ready_pulses = 0;
+    dry_pulses = 0;
+    pulse_armed = 0;
+    llr_mode = 3;
+    play_case();
+    note($sformatf("%0d ready cycles, %0d of them without a beat while tones waited", ready_pulses, dry_pulses));
+    if (dry_pulses > 0)
+      fail("the output ran dry while tones waited, so the demapper did not follow the output's pace");
+    note("spacing case with 0 to 12 idle cycles after each segment end");
+    llr_mode = 0;
+    play_spaced();
+
     llr_mode = 0;
     tone_gap_max = 0;
     master_random_ready = 0;
