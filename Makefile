@@ -37,6 +37,29 @@ bench:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/$(BLOCK).bench
 
+# Proofs behind the surviving mutants
+# A proof passes only on sby's closing DONE (PASS) line or on the SAT pass's SUCCESS line, so an error, a crash or
+# a missing tool fails the target. Every proof runs even after another has failed.
+FORMAL := $(BUILD)/formal
+FORMAL_SBY := tone_buffer min_tree
+.PHONY: formal
+
+formal:
+	mkdir -p $(FORMAL)
+	@failed=0; \
+	for proof in $(FORMAL_SBY); do \
+	  echo "formal: proving $$proof"; \
+	  sby -f -d $(FORMAL)/$$proof formal/$$proof.sby > $(FORMAL)/$$proof.log 2>&1 || true; \
+	  status=$$(tail -n 1 $(FORMAL)/$$proof.log); \
+	  echo "$$status"; \
+	  case "$$status" in *"DONE (PASS, rc=0)") ;; *) echo "formal: $$proof FAILED"; failed=1 ;; esac; \
+	done; \
+	echo "formal: proving lane_level"; \
+	if yosys -q -l $(FORMAL)/lane_level.log -s formal/lane_level.ys > /dev/null 2>&1 && \
+	  grep "SAT proof finished - no model found: SUCCESS!" $(FORMAL)/lane_level.log; then :; \
+	else echo "formal: lane_level FAILED"; failed=1; fi; \
+	exit $$failed
+
 # Stage inputs
 RTL := $(sort $(wildcard rtl/*.sv))
 LIB := flow/lib/common.tcl flow/$(BLOCK)/setup.tcl
@@ -201,18 +224,73 @@ check-final: $(BUILD)/final/$(BLOCK).odb
 	DESIGN_FILE=$< $(OPENROAD) scripts/check_pin_match.tcl
 	FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
+# Hand-off views of the final layout
+# Each corner's model and each mode's constraints are written in a session of their own. The kit has one set of
+# RC rules, so the one extraction is copied under each corner's name.
+VIEWS ?= $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+.PHONY: views liberty-check check-views
+
+views: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco.spef
+	mkdir -p $(VIEWS)/work
+	VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/work/views.log flow/lib/views.tcl
+	PIN_ORDER=$(VIEWS)/$(BLOCK).pins PIN_CONFIG=flow/$(BLOCK)/pins.cfg tclsh scripts/check_pin_order.tcl
+	for mode in func shift; do \
+	  MODE=$$mode VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/work/sdc_$$mode.log flow/lib/views_sdc.tcl; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/work/model_$$corner.log flow/lib/views_corner.tcl; \
+	  cp $(BUILD)/eco.spef $(VIEWS)/$(BLOCK)_$$corner.spef; \
+	done
+	for mode in func shift; do \
+	  MODE=$$mode VIEWS=$(VIEWS) sta -no_init -no_splash -exit flow/lib/views_readback.tcl; \
+	done
+	cp $(BUILD)/final/$(BLOCK).gds $(VIEWS)/$(BLOCK).gds
+	@echo "views: written to $(VIEWS)"
+
+# Each corner's model against the macro's own timing
+liberty-check: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco.spef
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner LIBERTY=$(VIEWS)/$(BLOCK)_$$corner.lib ODB=$(BUILD)/final/$(BLOCK).odb SPEF=$(BUILD)/eco.spef \
+	    $(OPENROAD) scripts/liberty_check.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# North and south pin match on the layout, the abstract and the pin order file
+check-views: $(BUILD)/final/$(BLOCK).odb
+	DESIGN_FILE=$< ABSTRACT_LEF=$(VIEWS)/$(BLOCK).lef PIN_ORDER=$(VIEWS)/$(BLOCK).pins \
+	  $(OPENROAD) scripts/check_pin_match.tcl
+
+# Four abutted instances timed from the models
+# The abutted pins meet with no wire between them, so no parasitics are read.
+COLUMN_CORNERS := SS FF
+.PHONY: column-check
+
+column-check:
+	mkdir -p $(BUILD)/column
+	@failed=0; \
+	for corner in $(COLUMN_CORNERS); do \
+	  CORNER=$$corner LIBERTY=$(VIEWS)/$(BLOCK)_$$corner.lib PIN_ORDER=$(VIEWS)/$(BLOCK).pins \
+	    ABSTRACT_LEF=$(VIEWS)/$(BLOCK).lef SDC=$(VIEWS)/$(BLOCK)_func.sdc OUT=$(BUILD)/column \
+	    sta -no_init -no_splash -exit scripts/column_check.tcl 2>&1 | tee $(BUILD)/column/column_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
 # Full sign-off of the level
-# The level is rebuilt through the GDS, the sign-off command judges it, and the project's own checks run on
-# the same database. Every check runs even after another has failed, and the target fails if any did.
+# The level is rebuilt through the GDS and its hand-off views, the sign-off command judges it, and the
+# project's own checks run on the same database. Every check runs even after another has failed, and the target fails if any did.
 project-checks:
 	@failed=0; \
-	for target in scan-check-final reset-check clock-check-final port-inside-final check-final; do \
+	for target in scan-check-final reset-check clock-check-final port-inside-final check-final liberty-check check-views \
+	  column-check; do \
 	  $(MAKE) $$target || { echo "project-checks: $$target FAILED"; failed=1; }; \
 	done; \
 	exit $$failed
 
 signoff: gds
 	@failed=0; \
+	$(MAKE) views || failed=1; \
 	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) project-checks || failed=1; \
 	exit $$failed

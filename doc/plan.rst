@@ -541,8 +541,18 @@ The regions of the units are where timing-driven placement puts them, and no
 unit is fenced. Only the macros, the pins, the taps and the trunk are placed by
 script. On ``place-1`` the four lanes' registers overlap in the east half
 rather than forming a 2 × 2 array, and the QR's registers spread from the west
-strip to the east edge. The clock tree allows for this with its six taps and
-split clock gates, described below.
+strip to the east edge and wrap around the SRAMs into the southwest corner
+(picture of run ``route-4``). The clock tree allows for this with its six taps
+and split clock gates, described below.
+
+This placement stands. Setup and hold close on it after routing (+4.4 ps and
++4.9 ps in run ``signoff-5``), global routing has no overflow, and of the
+356 ps of clock insertion in run ``route-4`` the trunk took 188 ps and the
+gates' own trees set the latest arrival, neither of which depends on where the
+units lie. The closure of the clock targets therefore went into the tree, and
+placement was not reopened. Fences would rerun placement, the tree, routing and
+the ECO, about three hours, and their effect on wire length and timing was not
+measured.
 
 Timing budgets
 --------------
