@@ -168,6 +168,15 @@ foreach item $chains {
 }
 puts "eco: $removed_delays delay buffers removed from $pulled_units clock units"
 
+# Time the changed tree
+# The buffers were taken out in the database directly, which leaves the estimator's state behind (EST-0104 at
+# the next insertion), so the parasitics are estimated and read again.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_slack "eco clock"
+
 # Split long clock leaf wires
 # A register whose clock wire from its leaf buffer degrades the slew by more than 25 ps at the slow corner
 # gets a leaf buffer of its own half-way along that wire. The reset synchronizer's first stage stood 130 um
