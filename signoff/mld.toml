@@ -40,3 +40,32 @@ macro_mw.fakeram_256x64 = 1.8
 [[retimed]]
 registers = ["g_lane[*].u_lane.slots[*]"]
 reason = "Synthesis removes or merges some bits of the slot descriptors that each lane copy registers. Bits 7, 15 and 23 (the slot-0 flag) are constant in every lane, 1 in lane 0's bit 7 and 0 elsewhere, as the synthesis log states. Lane 0's bit 14 and lane 1's bits 6 and 14 (the exists bits of slots 4, 1 and 5) are constant 1, and lane 0's bits 16 to 18 equal bits 8 to 10 (slots 4 and 8 share a real position of 0) and merge with them. These follow from the descriptor logic and are missing from the netlist. The next states of the lanes' exists_q and keep_q, which they feed, rest on the random runs."
+
+# Hand-off views, written by make views from the final layout
+[[rebuilt]]
+committed = "views/mld.lef"
+built = "build/mld/views/mld.lef"
+
+[[rebuilt]]
+committed = "views/mld.pins"
+built = "build/mld/views/mld.pins"
+
+[[rebuilt]]
+committed = "views/mld_SS.lib"
+built = "build/mld/views/mld_SS.lib"
+
+[[rebuilt]]
+committed = "views/mld_TT.lib"
+built = "build/mld/views/mld_TT.lib"
+
+[[rebuilt]]
+committed = "views/mld_FF.lib"
+built = "build/mld/views/mld_FF.lib"
+
+[[rebuilt]]
+committed = "views/mld_func.sdc"
+built = "build/mld/views/mld_func.sdc"
+
+[[rebuilt]]
+committed = "views/mld_shift.sdc"
+built = "build/mld/views/mld_shift.sdc"
