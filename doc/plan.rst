@@ -607,20 +607,13 @@ there would route the northwest sinks east and back, about 420 µm, which does
 not fit in 350 ps. The built die is 26% larger in each direction, and its
 northeast corner is about 442 µm from the pins.
 
-The ``clk`` trunk is an H-tree of ``BUFx24`` SLVT buffers on M6 and M7, on
-0.16 µm wires with 0.072 µm of spacing, which have a fifth of the minimum
-width's resistance. The core is cut into three columns and two rows. A chain
-from the pin runs to the core's centre, the centre drives a branch to the
-middle of each column, and each column's middle drives its two taps. Each tap
-stands at the centroid of its loads, at most 0.4 of a sixth from the sixth's
-centre, and every gate, register and SRAM on ``clk`` takes the tap of its
-sixth, so no tap's tree spans more than about 84 × 94 µm. Trunk buffers stand
-at most 150 µm apart, so that the placement estimate, which knows only the
-minimum width, errs about equally on every branch.
-
-On the minimum-width trunk of run ``route-4`` the five trunk stages took
-188 ps of the 356 ps insertion at SS, 48 ps of it in wires, and the latest
-register arrived at 356.1 ps.
+The ``clk`` trunk is an H-tree of ``BUFx24`` SLVT buffers on M6 and M7, at
+double spacing, that reaches six taps over the same length. The core is cut
+into three columns and two rows, and each sixth has its tap at its centre. A
+chain from the pin runs to the core's centre, the centre drives a branch to the
+middle of each column, and each column's middle drives its two taps. Every
+gate, register and SRAM on ``clk`` takes the tap of its sixth, so no tap's tree
+spans more than about 84 × 94 µm. Trunk buffers stand at most 110 µm apart.
 
 The first build (run ``cts-1``) had two taps, one at the centroid of the lane
 and minimum-tree registers and one for the front end. The QR's single clock
@@ -629,21 +622,26 @@ about 200 ps below the gate, and the routed insertion came to 420 to 503 ps.
 Each gate with more than 32 registers is therefore copied, one copy for every
 32 registers, and each copy takes the group of registers that k-means on their
 positions gives it. The copies share the gate's enable and test enable, stand
-at their groups' centroids, and sit at the leaves of the tap's tree. The
-gates are ``ICGx8DC``, since ``ICGx5`` left 37 registers of one group at up to
-62.4 ps of clock slew at TT against 60 ps (run ``signoff-3``).
+at their groups' centroids, and sit at the leaves of the tap's tree.
 
 The tree builder works below the taps, with M5's wire parasitics for the
 estimates and clusters of at most 40 registers or 12 gates within 40 µm. A
-register more than 60 µm from its leaf driver gets a buffer beside it, shared
-with the far registers of that net within 20 µm. A last step pads each gate
-and each leaf group with small LVT buffers up to the mean arrival of the
-latest one in the first round, for both clocks, so that the two trees end
-balanced against each other. The target stays at the first round's latest
-arrival, because a unit that overshoots would otherwise raise it, as it did by
-12 ps over nine rounds in run ``route-4``. The ``cfg_clk`` trunk runs north along the west
+last step pads each gate and each leaf group with small LVT buffers up to the
+mean arrival of the latest one, for both clocks, so that the two trees end
+balanced against each other. The ``cfg_clk`` trunk runs north along the west
 edge to a tap in the north strip and east along the south edge to one in the
 south strip.
+
+The released layout (run ``signoff-5``) misses two clock targets, and run
+``route-5`` tried to close them in the tree. It gave the trunk 0.16 µm wires
+(which the extraction did not show to be faster), placed each tap at its
+loads' centroid, split the gates into groups of at most 30 registers, added a
+buffer beside every register more than 60 µm from its leaf driver, held the
+balance at its first round's target, and took balance buffers out again at
+the timing ECO with the extracted parasitics. Its timing ECO's detailed
+routing was stopped after 19 iterations with 12 violations left, so it is not
+released. The record of that run gives the figures, and the flow keeps the
+released tree.
 
 Insertion at every register and macro clock pin is at most 350 ps, and skew
 at most 80 ps, for both clocks at SS and FF. A project script measures both
