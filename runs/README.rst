@@ -168,6 +168,26 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 0
      - 137,942
      - 47,911 die
+   * - ``cts-5``
+     - dc6f8bb with ``ICGx8DC`` gates in groups of up to 40
+     - clock tree
+     - -13.8
+     - -55.9
+     - -1.0 (FF)
+     - \-
+     - \-
+     - 138,091
+     - 47,911 die
+   * - ``route-5``
+     - dc6f8bb to a78e387
+     - timing ECO, stopped in detailed routing
+     - -12.7 (routed), -0.5 (ECO, before hold repair)
+     - -62.2
+     - -3.9 (SS), +1.4 (FF)
+     - 0
+     - 12 left when stopped
+     - 136,040 after the tree
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
@@ -176,7 +196,8 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `signoff-0 <signoff-0.rst>`_, `synth-2, place-2, cts-2 and cts-3 <cts-3.rst>`_,
 `route-3 <route-3.rst>`_, `signoff-2 <signoff-2.rst>`_,
 `route-4, eco-2 <route-4.rst>`_, `signoff-3 and signoff-4 <signoff-3.rst>`_,
-`signoff-5 <signoff-5.rst>`_.
+`signoff-5 <signoff-5.rst>`_, `cts-5 and route-5 <route-5.rst>`_,
+`mutants-2 <mutants-2.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the
