@@ -92,16 +92,19 @@ budgets below count from it. The four instances must see the same edge at
 their clock pins, since every link between them is a path from one
 instance's registers to its neighbour's.
 
-=======  ======  ===================  ===================
+=======  ======  ===================  ========
 Clock    Corner  Earliest to latest   Mean
-=======  ======  ===================  ===================
-clk      SS      see run route-5      see run route-5
-clk      TT      see run route-5      see run route-5
-clk      FF      see run route-5      see run route-5
-cfg_clk  SS      see run route-5      see run route-5
-cfg_clk  TT      see run route-5      see run route-5
-cfg_clk  FF      see run route-5      see run route-5
-=======  ======  ===================  ===================
+=======  ======  ===================  ========
+clk      SS      305.5 to 356.1 ps    333.1 ps
+clk      FF      206.5 to 240.6 ps    222.6 ps
+cfg_clk  SS      328.0 to 396.3 ps    346.2 ps
+cfg_clk  FF      214.1 to 249.6 ps    221.6 ps
+=======  ======  ===================  ========
+
+These figures are from the released layout (run ``signoff-5``), with its own
+extraction, at SS and FF. TT was not measured. At SS the latest pins of both
+clocks exceed the 350 ps that the requirements set, so the block is not
+signed off on this target (see the README).
 
 Resets
 ------
@@ -165,8 +168,8 @@ On the ``n_`` and ``s_`` ports your side is the neighbouring instance. The
 macro keeps the inside part of every ``n_`` and ``s_`` path within 630 ps of
 the mean arrival, so an abutted pair needs at most 2 × 630 + 27 = 1,287 ps of
 the 1,808.45 ps period. ``scripts/port_inside.tcl`` measures the inside part
-on the layout, and it read at most 288.6 ps (``s_wdata[31]``, run
-``route-4``).
+on the layout, and it read at most 288.6 ps (``s_wdata[31]``, on the layout
+of run ``signoff-5``).
 
 ``make column-check`` times the column itself from the views. It writes a
 netlist of four instances ``u0`` to ``u3``, in which each instance's ``s_``
@@ -181,13 +184,23 @@ without a timed setup and hold path. The derate acts on the arcs and not on
 the setup and hold values, which hold the capturing instance's insertion at
 nominal.
 
-==========  ===================  ===================  ===================  ===================
-Direction   Setup at SS          Hold at SS           Setup at FF          Hold at FF
-==========  ===================  ===================  ===================  ===================
-Southward   see run column-1     see run column-1     see run column-1     see run column-1
-Northward   see run column-1     see run column-1     see run column-1     see run column-1
-Interrupt   see run column-1     see run column-1     see run column-1     see run column-1
-==========  ===================  ===================  ===================  ===================
+On the views of the released layout the column closes with wide margins
+(run ``column-1``):
+
+==========  ===========  ==========  ===========  ==========
+Direction   Setup at SS  Hold at SS  Setup at FF  Hold at FF
+==========  ===========  ==========  ===========  ==========
+Southward   +1,338.1 ps  +218.5 ps   +1,557.7 ps  +92.6 ps
+Northward   +1,403.7 ps  +165.4 ps   +1,561.6 ps  +84.6 ps
+Interrupt   +1,351.1 ps  +320.3 ps   +1,553.5 ps  +158.9 ps
+==========  ===========  ==========  ===========  ==========
+
+The worst link takes 443.3 ps at SS from the edge at its clock pin to the
+setup of the neighbour. The run assumes that all four instances see the same
+clock edge, so any ``cfg_clk`` skew along the column comes out of these
+slacks. The setup and hold values of the models hold the capturing
+instance's insertion at nominal, so its 5% OCV (about 15 to 20 ps of hold at
+FF) is not in the figures above.
 
 Estimates
 ---------

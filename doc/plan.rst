@@ -728,13 +728,19 @@ and 27 ps of uncertainty.
    * - Inside part of the ``n_`` and ``s_`` paths
      - at most 288.6 ps (``s_wdata[31]``)
      - ``route-4``
-   * - Setup and hold at SS after the timing ECO
-     - +4.4 ps and +17.8 ps, no router violation
-     - ``route-4``
+   * - Setup and hold after the timing ECO
+     - +4.4 ps at SS and +4.9 ps at FF, no router violation
+     - ``signoff-5``
    * - Static IR drop at TT
      - 1.59% (VDD) and 1.28% (VSS)
-     - ``signoff-3``
+     - ``signoff-5``
    * - Sign-off
-     - SIGNOFF OPEN: timing, power and IR drop pass, 19 nets open on M1
-       and 11 clock pins at up to 62.4 ps of slew at TT
-     - ``signoff-4``
+     - SIGNOFF OPEN: 27 checks pass, 11 clock pins at up to 62.4 ps of
+       slew at TT
+     - ``signoff-5``
+   * - Liberty models against the netlist
+     - 1,752 of 1,752 arcs within 3% or 10 ps at SS, TT and FF
+     - ``views-1``
+   * - Column of four, worst link slack
+     - setup +1,338.1 ps and hold +165.4 ps at SS, hold +84.6 ps at FF
+     - ``column-1``

@@ -5,13 +5,19 @@ modem, hardened as one ASAP7 macro (`mld`) at 1105.92 MHz. For each tone it
 takes the sample and the 2x2 channels of the serving layer and its strongest
 interferer, triangularizes the channel, enumerates up to 12 interferer
 hypotheses in four lanes, and emits 8-bit LLRs for QPSK to 256-QAM. The modem
-die abuts four instances in a column. The block is **not signed off**: it has
-been through the whole sign-off run on a routed layout and GDS, and the misses
-that remain are listed in `signoff/pending` and below. The RTL is frozen.
+die abuts four instances in a column.
+
+This is release 1.0 of the macro. Its layout was built by commit 97c6bf6 and
+judged in run `signoff-5`, and the flow at this release rebuilds the same
+layout. The block is **not signed off**: the sign-off command gives SIGNOFF
+OPEN, with 27 checks passed and the clock slew open, and the project's clock
+check misses the 350 ps insertion limit at SS. Both misses are listed below
+and in `signoff/pending`.
 
 ![Layout of mld](runs/route-4.png)
 
-Routed layout of run `route-4` (SRAMs dark grey, QR red, lanes blue, cyan,
+Routed layout of the release (placed and routed in run `route-4`, final in
+`signoff-5`) (SRAMs dark grey, QR red, lanes blue, cyan,
 green and violet, minimum trees orange, LLR unit pink, tone and factor buffer
 registers brown, configuration black, other logic light grey).
 
@@ -23,33 +29,39 @@ views, so figures that involve them are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; `routing`, `lvs` and `parasitics` open on 19 open nets, `clocks` open on 11 pins at up to 62.4 ps | `signoff-4`, bf9e107 (layout of c9bef97) |
-| Core clock setup | 904.225 ps | +6.1 ps at SS | `signoff-3`, c9bef97 |
-| Hold at SS, TT and FF | no miss | +19.4 ps at SS, +14.4 ps at TT, +4.9 ps at FF | `signoff-3`, c9bef97 |
-| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `test=workload`, 9be3fab |
-| Bit-exact LLRs | every beat equals the model | 12 of 12 bench runs pass | `make bench`, 9be3fab |
-| Coverage | 90% of lines and branches | 100% and 100% | `make bench`, 9be3fab |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make bench`, 9be3fab |
-| Cells | about 50,000 (estimate), lock 100,000 | 128,612 synthesized, 137,942 routed | `synth-2`, `route-4` |
-| Outline | 4:3 at 53% | 252.774 x 189.540 um, fixed at RTL freeze | `synth-2`, e6913a6 |
-| SLVT share | at most 35% of cells | 20.7% of cells | `route-4`, `scripts/check_floorplan.tcl` |
-| Clock insertion | at most 350 ps | `clk` 305.5 to 356.1 ps, `cfg_clk` 328.0 to 396.3 ps at SS (missed); FF within | `route-4`, `scripts/clock_check.tcl` |
-| Clock skew | at most 80 ps | 50.7 ps (`clk`), 68.3 ps (`cfg_clk`) at SS | `route-4`, `scripts/clock_check.tcl` |
-| Inside part of `n_` and `s_` paths | at most 630 ps | 288.6 ps at `s_wdata[31]` | `route-4`, `scripts/port_inside.tcl` |
-| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs | `route-4`, `scripts/check_pin_match.tcl` |
-| Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain | `route-4` scan netlist, `scripts/scan_shift.tcl` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `clocks` open on 11 pins at up to 62.4 ps of slew at TT (missed) | `signoff-5`, 97c6bf6 |
+| Core clock setup | 904.225 ps | +4.4 ps at SS | `signoff-5`, 97c6bf6 |
+| Hold at SS, TT and FF | no miss | +4.9 ps at FF, the worst corner | `signoff-5`, 97c6bf6 |
+| Clock insertion | at most 350 ps | `clk` 305.5 to 356.1 ps, `cfg_clk` 328.0 to 396.3 ps at SS (missed); FF 206.5 to 249.6 ps | `signoff-5` layout, `scripts/clock_check.tcl` |
+| Clock skew | at most 80 ps | 50.7 ps (`clk`), 68.3 ps (`cfg_clk`) at SS | `signoff-5` layout, `scripts/clock_check.tcl` |
+| Clock slew | at most 60 ps at TT | 62.4 ps at 11 of 17,487 pins (missed) | `signoff-5`, 97c6bf6 |
+| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `signoff-5`, `test=workload` |
+| Bit-exact LLRs | every beat equals the model | 12 of 12 bench runs pass on the RTL, and on the netlists with the bench of 97c6bf6 | CI on 8341636, `signoff-5` |
+| Coverage | 90% of lines and branches | 100% and 100% | CI on 8341636 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the 3 survivors are proved harmless in `formal/` | CI on 8341636, `mutants-2` |
+| Cells | about 50,000 (estimate), lock 100,000 | 128,612 synthesized, 137,942 routed | `synth-2`, `signoff-5` |
+| Die area | at most 47,911 um2, 4:3 at 53% | 252.774 x 189.540 um, 47,911 um2 | `signoff-5`, 97c6bf6 |
+| SLVT share | at most 35% of cells | 20.7% | `signoff-5` layout, `scripts/check_floorplan.tcl` |
+| Inside part of `n_` and `s_` paths | at most 630 ps | 288.6 ps at `s_wdata[31]` | `signoff-5` layout, `scripts/port_inside.tcl` |
+| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `views-1`, `scripts/check_pin_match.tcl` |
+| Liberty against the macro | within 3% or 10 ps | 1,752 of 1,752 arcs at each of SS, TT and FF | `views-1`, `scripts/liberty_check.tcl` |
+| Column of four | no miss on the links | setup +1,338.1 ps, hold +165.4 ps at SS, hold +84.6 ps at FF | `column-1`, `scripts/column_check.tcl` |
+| Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain of the final netlist | `signoff-5` layout, `scripts/scan_shift.tcl` |
 | Control outputs after reset | none unknown | none on RTL and synthesized netlist | `scripts/reset_xcheck.tcl` |
-| IR drop, per rail | at most 2% | VDD 1.59%, VSS 1.28% | `signoff-3`, c9bef97 |
-| DRC, LVS | no marker beyond a stock block's | DRC passes on 99 of 494 windows; LVS (a metal trace, since the kit has no LVS deck) finds 19 open nets (missed) | `signoff-3`, c9bef97 |
+| IR drop, per rail | at most 2% | VDD 1.59%, VSS 1.28% | `signoff-5`, 97c6bf6 |
+| Power | none set | 101.3 mW at TT on the workload | `signoff-5`, 97c6bf6 |
+| DRC, LVS | no marker beyond a stock block's | pass (DRC on 99 of 494 windows; LVS as a metal trace, since the kit has no LVS deck) | `signoff-5`, 97c6bf6 |
 
-## RTL freeze
+## Release 1.0
 
-The RTL is frozen at commit 5f7a7ea (three-stage reset synchronizers, handshake
-pins straight from flops). Its first synthesis (`synth-2`) gave 17,866 um2 of
-cells and 7,022 um2 of SRAM, so the die at 53% and 4:3 is 252.774 x 189.540 um,
-and this is the outline from now on. `scripts/check_floorplan.tcl` fails on any
-other die. A later RTL change needs a reason from a report, a review or a
-failing test.
+The release holds the RTL, the testbench, the flow that rebuilds the layout
+from a clean checkout, the sign-off configuration, and the hand-off views in
+`views/` (abstract LEF, Liberty at SS, TT and FF, the functional and scan
+shift SDC, and the pin-order file). `make views` also writes the GDS, the
+netlist and the SPEF of each corner into `build/mld/views/`. The integration
+notes (`doc/integration.rst`) tell you how to place and clock the macro, and
+the release note (`doc/release.rst`) lists what was run for this release and
+what is open.
 
 ## Using the repository
 
@@ -61,17 +73,23 @@ constraint checks and the sign-off command's early run. On a clean checkout it
 took 12 minutes on this machine's 15 cores.
 
 `make signoff` rebuilds the level from a clean checkout to the GDS in
-`build/mld/final/`, runs `signoff run signoff/mld.toml` on it, and then the
-project's own checks (scan shift, four-state reset, clock insertion and skew,
-the inside part of the port paths, pin match, floorplan, SLVT share and
-routing layers). It takes about three and a half hours with 8 threads. Each stage reruns
-only when the content of its inputs or the thread count changes, so keep
-`THREADS` the same for every `make` call on one build folder.
+`build/mld/final/`, builds the hand-off views, runs `signoff run
+signoff/mld.toml` on it, and then the project's own checks (scan shift on the
+final netlist, four-state reset, clock insertion and skew, the inside part of
+the port paths, pin match on the layout and the views, floorplan, SLVT share
+and routing layers, the Liberty models against the macro's own timing, and a
+column of four instances). It takes about four hours with 8 threads. Each
+stage reruns only when the content of its inputs or the thread count changes,
+so keep `THREADS` the same for every `make` call on one build folder.
+
+`make formal` runs the proofs behind the three surviving mutants (about
+2.5 minutes, outside CI).
 
 The project needs the machine's `signoff` command (the project's sign-off),
-Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog,
-KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. `.ci/run` checks that they are present.
+Yosys with its built-in `read_slang`, SymbiYosys with Z3, OpenROAD and
+OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks that the
+ones CI uses are present.
 
 | Folder | Contents |
 |---|---|
@@ -82,9 +100,18 @@ KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Tcl flow library (`lib/`) and the block's setup, floorplan and pin order (`mld/`) |
 | `scripts/` | Project checks that the sign-off command does not make |
+| `formal/` | Proofs behind the surviving mutants |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Plan, interface and design review |
+| `views/` | Text hand-off views, written by `make views` |
+| `doc/` | Plan, interface, integration notes, design review and release note |
 | `runs/` | Run table, run records and pictures |
+
+## RTL freeze
+
+The RTL is frozen at commit 5f7a7ea. Its first synthesis (`synth-2`) gave
+17,866 um2 of cells and 7,022 um2 of SRAM, so the die at 53% and 4:3 is
+252.774 x 189.540 um, and this is the outline. `scripts/check_floorplan.tcl`
+fails on any other die, and the locked limits hold it as a goal.
 
 ## Open items and known weaknesses
 
@@ -92,29 +119,31 @@ The block is not signed off. Each miss of the sign-off command and of the
 project's checks stands in `signoff/pending` with its figure and cause:
 
 - Clock insertion at SS is 356.1 ps for `clk` and 396.3 ps for `cfg_clk`
-  against 350 ps. About 230 ps go to the trunk from the pins at the southwest
-  corner to the six taps, and the latest `cfg_clk` pin sits behind the ECO
-  stage's leaf buffer. FF is within the limit, and skew is at most 68.3 ps.
-- The scan shift check runs on the netlist stitched after placement. The
-  buffers that the ECO stage puts on five scan inputs are not in it.
-- 19 nets are open on M1 in the final layout, so the routing, LVS and
-  parasitics checks fail. The timing ECO stage routes every net again along its guides, and its
-  router reported no violation. The cause was not found in this pass.
-- 11 clock pins exceed 60 ps of clock slew at TT, worst 62.4 ps, after the
-  ECO stage's full reroute.
-- The Liberty and LEF hand-off views are not built yet.
+  against 350 ps, skew at most 68.3 ps, and FF within the limit. The trunk
+  takes about 188 ps, and the balance pads every unit up to the latest gate
+  copies of the QR. Run `route-5` cut it to 352.4 and 360.5 ps after routing
+  and, with balance buffers taken out at the timing ECO, to an estimated
+  330.4 and 322.4 ps, but that ECO's routing was stopped with 12 violations
+  left, so it is not released (see `runs/route-5.rst`).
+- 11 clock pins behind one clock gate copy of 37 registers read up to 62.4 ps
+  of slew at TT against 60 ps. Run `route-5` splits the gates into groups of
+  at most 30 registers, and was not finished.
+- The Liberty models carry nominal timing, with one clock-to-output table for
+  setup and hold, and their clock-to-output tables are shifted by script to
+  the netlist's arrival at the SDC's load (see `runs/views-1.rst`).
+- The three surviving mutants stand on proofs with stand-in models of the
+  clock gate and the SRAM, and the lane proof rests on R11 staying below
+  5,461, which the reference model gives as 2,514 at most.
 - The three-carrier rate needs four lanes. Three lanes, the count nearest the
   requirements' 50,000 cells, measured 4,085 cycles per 1,000 tones (run
   `lanes-3`). The design has about 138,000 cells, within the locked limit.
 - The chain on `cfg_clk` holds 351 flops against 1,142 on each `clk` chain,
   because a chain holds one clock domain only. The 10% balance holds among
   the chains of each clock.
-- Three mutants survive that no input can reach: a write enable of the sample
-  SRAM of half 1 stuck at 1 (it only rewrites a word already read), one
-  threshold bit of the 256-QAM compare in lane 2 that needs a residual of
-  65,536 or more, and a valid bit of the minimum tree that only enables its
-  clock gate.
 - The units are not fenced. The QR's registers spread around the tone buffer,
-  and the lanes overlap instead of forming the planned 2 x 2 array.
+  and the lanes overlap instead of forming the planned 2 x 2 array. The plan
+  gives why this placement stands.
 - The flow sessions before the tree leave `scan_en` free so that repair sees
   the shift paths, which times them at the core period as well.
+- `signoff run signoff/mld.toml --release` was not run, since the clock slew
+  is still open and the release bars allow nothing open.
