@@ -9,6 +9,12 @@ checks of the views then ran on the same layout::
    make views liberty-check BUILD=build/mld-s5 VIEWS=... THREADS=4
    make check-views column-check BUILD=build/mld-s5 VIEWS=... THREADS=4
 
+The views were built once more with 8 threads into ``build/mld/views``, and
+the sign-off command compared them with the committed ones::
+
+   signoff run signoff/mld.toml --only rebuilt --out build/signoff/mld.rebuilt
+   PASS  rebuilt      7 of 7 items passed, 0 s
+
 Results
 -------
 

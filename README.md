@@ -16,10 +16,11 @@ and in `signoff/pending`.
 
 ![Layout of mld](runs/route-4.png)
 
-Routed layout of the release (placed and routed in run `route-4`, final in
-`signoff-5`) (SRAMs dark grey, QR red, lanes blue, cyan,
-green and violet, minimum trees orange, LLR unit pink, tone and factor buffer
-registers brown, configuration black, other logic light grey).
+Routed layout of the release, placed and routed in run `route-4` and
+finished in `signoff-5`. SRAMs are dark grey, the QR red, the lanes blue,
+cyan, green and violet, the minimum trees orange, the LLR unit pink, the tone
+and factor buffer registers brown, configuration black and other logic light
+grey.
 
 ## Targets and measured results
 
@@ -45,6 +46,7 @@ views, so figures that involve them are estimates.
 | Inside part of `n_` and `s_` paths | at most 630 ps | 288.6 ps at `s_wdata[31]` | `signoff-5` layout, `scripts/port_inside.tcl` |
 | North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `views-1`, `scripts/check_pin_match.tcl` |
 | Liberty against the macro | within 3% or 10 ps | 1,752 of 1,752 arcs at each of SS, TT and FF | `views-1`, `scripts/liberty_check.tcl` |
+| Committed views equal the rebuilt ones | `rebuilt` passes | 7 of 7 | `views-1`, sign-off `--only rebuilt` |
 | Column of four | no miss on the links | setup +1,338.1 ps, hold +165.4 ps at SS, hold +84.6 ps at FF | `column-1`, `scripts/column_check.tcl` |
 | Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain of the final netlist | `signoff-5` layout, `scripts/scan_shift.tcl` |
 | Control outputs after reset | none unknown | none on RTL and synthesized netlist | `scripts/reset_xcheck.tcl` |
