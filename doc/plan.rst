@@ -638,9 +638,10 @@ The released layout (run ``signoff-5``) misses two clock targets, and run
 loads' centroid, split the gates into groups of at most 30 registers, added a
 buffer beside every register more than 60 µm from its leaf driver, held the
 balance at its first round's target, and took balance buffers out again at
-the timing ECO with the extracted parasitics. Its timing ECO's detailed
-routing was stopped after 19 iterations with 12 violations left, so it is not
-released. The record of that run gives the figures, and the flow keeps the
+the timing ECO with the extracted parasitics. Rerun to the end in a scratch
+build, its layout measured 340.2 ps (``clk``) and 338.6 ps (``cfg_clk``) of
+insertion at SS and 53.3 ps of clock slew at TT, but it had no sign-off run,
+so it is not released. The record of that run gives the figures, and the flow keeps the
 released tree.
 
 Insertion at every register and macro clock pin is at most 350 ps, and skew

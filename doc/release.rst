@@ -53,9 +53,10 @@ What is open
   against 350 ps. FF and the skew are within their limits.
 * Run ``route-5`` carries the fixes for both (gate groups of at most 30
   registers, and balance buffers taken out at the timing ECO with the
-  extracted parasitics, estimated at 330.4 and 322.4 ps). Its timing ECO was
-  stopped in detailed routing with 12 violations left, and the flow of this
-  release keeps the tree of the released layout. The scripts of that run are
+  extracted parasitics). Rerun to the end in a scratch build, its layout
+  measured 340.2 and 338.6 ps of insertion and 53.3 ps of clock slew at TT,
+  with hold at +4.9 ps at FF in a fresh session, but had no sign-off run, so
+  the flow of this release keeps the tree of the released layout. The scripts of that run are
   in the history at commit a78e387.
 
 Figures that involve the SRAMs rest on their typical-only views and are

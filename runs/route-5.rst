@@ -91,11 +91,42 @@ The first run of the stage had stopped before routing with ``EST-0104``, since
 the pull-in edits the database directly; the stage now estimates and reads
 the parasitics again after it.
 
+Rerun to the end
+----------------
+
+The same stage was then run again, unchanged (scripts of commit a78e387), in
+a scratch build folder from the same ``route-5`` database, followed by the
+threshold swap and the final stage. It gave the same pull-in, and its
+detailed routing reached no violation::
+
+   eco: 0 router violations
+   eco after: SS setup 3.8 ps (TNS 0.0), hold -11.5 ps
+   eco after: FF setup 251.9 ps (TNS 0.0), hold -12.1 ps
+
+``scripts/clock_check.tcl`` on that final database::
+
+   clock_check: func SS clk     sinks 17139  insertion min  295.4 mean  317.3 max  340.2 ps (limit 350)  skew  44.8 ps (limit 80)  PASS
+   clock_check: func SS cfg_clk sinks   354  insertion min  294.8 mean  310.9 max  338.6 ps (limit 350)  skew  43.8 ps (limit 80)  PASS
+   clock_check: func FF clk     sinks 17139  insertion min  200.7 mean  216.3 max  231.1 ps (limit 350)  skew  30.3 ps (limit 80)  PASS
+
+and the worst register clock slew at TT, read from its extraction in
+OpenSTA, was 53.3 ps (``u_tone_in.count[0]_reg/CLK``) against 60 ps. Both
+clock targets therefore close on this layout by the project's own measures,
+Hold read -11.5 ps at SS and -12.1 ps at FF in the ECO session after its
+extraction, but +10.2 ps and +4.9 ps in the fresh session of the threshold
+swap on the same SPEF::
+
+   eco_vt after: SS setup 3.8 ps (TNS 0.0), hold 10.2 ps
+   eco_vt after: FF setup 241.2 ps (TNS 0.0), hold 4.9 ps
+
+The difference was not examined, and no sign-off run was made on this
+layout, for lack of time in this session, so it is not released.
+
 Result
 ------
 
-No layout of this run is released, and the flow is back at the tree of
-``route-4``. The released layout stays that of ``signoff-5``, with its two
+No layout of this run is released, and the flow of the release is back at
+the tree of ``route-4``, which rebuilds the released layout. The released layout stays that of ``signoff-5``, with its two
 clock misses.
 
 .. list-table::
@@ -126,16 +157,14 @@ clock misses.
      - 722
      - 297
 
-Next steps: route the trunk at minimum width again, or find why its wide
-segments cover only part of its length, since the wide rule brought the
-``RECTONLY`` markers and no speed, and run the ECO with the pull-in to the
-end. The slew of the gate groups was not measured after routing on
-``route-5``; the estimate at the tree kept every group at 30 registers or
-fewer.
+Next steps: take the scripts of a78e387 again, find which of the two hold
+figures holds (the sign-off command decides), drop the wide trunk rule
+(which brought the ``RECTONLY`` markers and no speed), and run the whole
+sign-off on the result.
 
 Not checked
 -----------
 
-No sign-off run or project check ran on a ``route-5`` layout. The insertion
-after the pull-in is an estimate, with the changed nets estimated at placement
-and every other net from the extraction.
+No sign-off run ran on a ``route-5`` layout, and of the project's checks only
+the clock check ran on the rerun's final database. The slew figure is from
+OpenSTA at TT, not from the sign-off command.

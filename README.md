@@ -125,11 +125,13 @@ project's checks stands in `signoff/pending` with its figure and cause:
   takes about 188 ps, and the balance pads every unit up to the latest gate
   copies of the QR. Run `route-5` cut it to 352.4 and 360.5 ps after routing
   and, with balance buffers taken out at the timing ECO, to an estimated
-  330.4 and 322.4 ps, but that ECO's routing was stopped with 12 violations
-  left, so it is not released (see `runs/route-5.rst`).
+  330.4 and 322.4 ps. Its ECO, rerun to the end in a scratch build, routed
+  clean and measured 340.2 and 338.6 ps with the worst clock slew at 53.3 ps
+  at TT, with hold at +4.9 ps at FF in a fresh session (-12.1 ps in the ECO's
+  own), and had no sign-off run, so it is not released (see `runs/route-5.rst`).
 - 11 clock pins behind one clock gate copy of 37 registers read up to 62.4 ps
   of slew at TT against 60 ps. Run `route-5` splits the gates into groups of
-  at most 30 registers, and was not finished.
+  at most 30 registers, which read 53.3 ps in the rerun above.
 - The Liberty models carry nominal timing, with one clock-to-output table for
   setup and hold, and their clock-to-output tables are shifted by script to
   the netlist's arrival at the SDC's load (see `runs/views-1.rst`).
