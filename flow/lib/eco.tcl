@@ -56,6 +56,127 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
+# Pull the late clock units in
+# The balance at the tree works on the placement estimate, which reads the minimum-width trunk slower than the
+# routed wires and the short cfg_clk branches less so. The routed tree ended with clk at up to 352.4 ps and
+# cfg_clk at up to 360.5 ps at SS (run route-5). With the extracted parasitics, each chain of the balance's
+# delay buffers loses one buffer for every delay_step ps by which the latest register below it ends after
+# clock_target, and never more than the chain holds. On the route-5 database this took 425 buffers out of 417
+# chains, and the estimate of the changed nets put clk at 289.9 to 330.4 ps and cfg_clk at 290.6 to 322.4 ps.
+set clock_target 325.0
+set delay_step 19.0
+
+proc clock_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {$path eq "NULL" ? 0.0 : [$path arrival] * 1e12}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc latest_below {net} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|ICG)} $master] && [output_net $inst] ne "NULL"} {
+      set latest [expr {max($latest, [latest_below [output_net $inst]])}]
+    } else {
+      set latest [expr {max($latest, [clock_arrival $iterm])}]
+    }
+  }
+  return $latest
+}
+
+# Find every chain and the latest register below it
+# All arrivals are read before any buffer is taken out, so each chain is judged on the routed tree.
+sta::find_timing_cmd 1
+set chains {}
+foreach inst [$db_block getInsts] {
+  if {![string match clock_delay_* [$inst getName]]} {
+    continue
+  }
+  set head_net [[input_iterm $inst] getNet]
+  set driver [$head_net getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set chain [list $inst]
+  set tail $inst
+  while {1} {
+    set loads {}
+    foreach iterm [[output_net $tail] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clock_delay_* [[[lindex $loads 0] getInst] getName]]} {
+      break
+    }
+    set tail [[lindex $loads 0] getInst]
+    lappend chain $tail
+  }
+  lappend chains [list $head_net $chain [latest_below [output_net $tail]]]
+}
+
+# Take buffers out from each chain's head
+set removed_delays 0
+set pulled_units 0
+foreach item $chains {
+  lassign $item head_net chain latest
+  set count [expr {min([llength $chain], int(ceil(($latest - $clock_target) / $delay_step)))}]
+  if {$count <= 0} {
+    continue
+  }
+  puts [format "eco: %s at %.1f ps, %d of %d delay buffers removed" [[lindex $chain 0] getName] $latest $count \
+    [llength $chain]]
+  for {set k 0} {$k < $count} {incr k} {
+    set member [lindex $chain $k]
+    set out_net [output_net $member]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $head_net
+      }
+    }
+    odb::dbInst_destroy $member
+    odb::dbNet_destroy $out_net
+    incr removed_delays
+  }
+  incr pulled_units
+}
+puts "eco: $removed_delays delay buffers removed from $pulled_units clock units"
+
+# Time the changed tree
+# The buffers were taken out in the database directly, which leaves the estimator's state behind (EST-0104 at
+# the next insertion), so the parasitics are estimated and read again.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_slack "eco clock"
+
 # Split long clock leaf wires
 # A register whose clock wire from its leaf buffer degrades the slew by more than 25 ps at the slow corner
 # gets a leaf buffer of its own half-way along that wire. The reset synchronizer's first stage stood 130 um
@@ -166,18 +287,34 @@ puts "eco: $changed_cells cells new, resized, moved or reconnected"
 # Give the changed nets global routes
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-# Clear every signal wire
+# Clear every signal wire but the unchanged clock nets'
 # Routing only the changed nets and their neighbours' nets stopped in the third pass with DRT-1231, on a
-# pin of an unchanged flop whose net was rerouted beside new cells (run eco-2). Every net is routed again
-# along its kept or new guides instead.
+# pin of an unchanged flop whose net was rerouted beside new cells (run eco-2). Every data net is routed
+# again along its kept or new guides instead. A clock net whose cells are all unchanged keeps its wires,
+# since the full reroute lengthened leaf wires to 62.4 ps of clock slew at TT (run signoff-3).
 set cleared 0
+set kept_clocks 0
 foreach net [$db_block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
   }
+  if {[$net getSigType] eq "CLOCK"} {
+    set changed 0
+    foreach iterm [$net getITerms] {
+      if {![unchanged [$iterm getInst]]} {
+        set changed 1
+        break
+      }
+    }
+    if {!$changed} {
+      incr kept_clocks
+      continue
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-puts "eco: wires of $cleared nets cleared"
+puts "eco: wires of $cleared nets cleared, $kept_clocks clock nets kept"
 
 # Route every net
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1

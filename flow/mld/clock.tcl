@@ -5,21 +5,25 @@ set dbu [$db_block getDbUnitsPerMicron]
 
 # Cells and spacing
 # The trunk and the tree use SLVT buffers, which are well under 1% of the cells and the fastest that the
-# kit has. Trunk buffers stand at most 110 um apart on M6 and M7, which measured 14 ps less to the taps than
-# 80 um. Clock gates are sized up to ICGx5, since each drives up to 40 registers directly, and small LVT
-# buffers pad the early branches.
+# kit has. Trunk wires are 0.16 um wide, a fifth of the minimum width's resistance, where the
+# five trunk stages took 188 ps of the 356 ps insertion at SS (run route-4), 48 ps of it in wires. A stage
+# stays within 150 um, so that the placement estimate, which knows only the minimum width, errs about
+# equally on every branch and the balance below holds after routing. Clock gates are sized up to ICGx5,
+# since each drives up to 30 registers directly. ICGx8DC has 2.7 times the clock pin capacitance, and with
+# it the gates' own tree arrived 14 ps later (run cts-5). Small LVT buffers pad the early branches.
 set trunk_cell BUFx24_ASAP7_75t_SL
 set tree_cell BUFx12f_ASAP7_75t_SL
 set gate_cell ICGx5_ASAP7_75t_SL
 set delay_cell BUFx2_ASAP7_75t_L
-set trunk_step 110.0
+set trunk_step 150.0
 set macro_keepout 3.0
 set balance_step 18.0
+set far_sink_um 60.0
 
-# Double spacing on the trunk
-# M6 and M7 allow only 0.032 um or at least 0.16 um of width, so the trunk keeps the minimum width and gets
-# twice the spacing instead.
-create_ndr -name clock_trunk -spacing {M2:M7 *2}
+# Wide trunk wires
+# M6 and M7 allow 0.032 um or at least 0.16 um of width. The trunk takes 0.16 um there, with the 0.072 um of
+# spacing that the kit asks of a wide wire, and double spacing on the layers below.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.072}
 
 # Find pins, places and cells
 proc input_loads {net} {
@@ -226,8 +230,10 @@ proc add_chain {cell net last from to count horizontal prefix} {
 # the QR's gate (6,986 registers from x = 15 to 230 um) set the latest arrival. Each gate with more than
 # split_size registers is copied once for every split_size of them. The copies share the gate's enable and
 # test enable, and each takes the group of registers that k-means on their positions gives it, so every gate
-# stands at a leaf of the shared tree and drives its registers without a tree of its own.
-set split_size 32
+# stands at a leaf of the shared tree and drives its registers without a tree of its own. Groups of up to 40
+# registers left ICGx5's clock pins at 57.6 ps of slew at TT after routing and 62.4 ps after the ECO's
+# reroute (runs route-4 and signoff-3), against 60 ps, so a group holds at most 30.
+set split_size 24
 
 proc kmeans_groups {points count} {
   set centres {}
@@ -395,8 +401,35 @@ foreach iterm [input_loads $clk_net] {
   }
 }
 
+# Place each tap at its loads
+# A tap stands at the centroid of its loads, a gate counted at its registers' centroid, kept a tenth of a
+# sixth's size inside its own sixth. Taps at the sixths' centres left trees of up to four levels for loads
+# packed into one corner of a sixth.
+proc tap_point {loads column row} {
+  global core_x0 core_y0 column_width row_height
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lassign [centroid [registers_below [output_net $inst]]] px py
+    } else {
+      lassign [iterm_xy $iterm] px py
+    }
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set x_low [expr {$core_x0 + ($column + 0.1) * $column_width}]
+  set x_high [expr {$core_x0 + ($column + 0.9) * $column_width}]
+  set y_low [expr {$core_y0 + ($row + 0.1) * $row_height}]
+  set y_high [expr {$core_y0 + ($row + 0.9) * $row_height}]
+  return [list [expr {min(max($x, $x_low), $x_high)}] [expr {min(max($y, $y_low), $y_high)}]]
+}
+
 # Route the core clock trunk
-# An H-tree from the core's centre reaches every tap over the same length. The pin's chain runs to the
+# An H-tree from the core's centre reaches every tap over about the same length. The pin's chain runs to the
 # centre, the centre drives a branch to the middle of each column, and each column's middle drives its two
 # taps. The middle column's branch has no length, so its taps come about one stage early, and the balance
 # below evens that out.
@@ -410,7 +443,7 @@ for {set column 0} {$column < $columns} {incr column} {
     if {![info exists tap_loads($column,$row)]} {
       continue
     }
-    set point [free_point [lindex $middle 0] [expr {$core_y0 + ($row + 0.5) * $row_height}]]
+    set point [free_point {*}[tap_point $tap_loads($column,$row) $column $row]]
     set name clk_tap_${column}_$row
     puts "Clock: clk tap $name [format_xy $point], [llength $tap_loads($column,$row)] loads"
     set tap [add_trunk_buffer $trunk_cell $clk_net $tap_loads($column,$row) $point $name]
@@ -519,6 +552,50 @@ foreach inst [$db_block getInsts] {
   }
 }
 
+# Drive far registers from beside them
+# A register more than far_sink_um from its leaf driver gets a buffer of its own next to it, shared with the
+# far registers of the same net within 20 um, so that the balance below sees its real arrival. The reset
+# synchronizer's first stage stood 130 um from its leaf buffer, and the timing ECO's buffer there left it
+# 18 ps after every other cfg_clk register (run route-4).
+set far_buffers 0
+foreach inst [$db_block getInsts] {
+  if {![is_repeater $inst] && ![is_gate $inst]} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver_point [iterm_xy [input_of $inst]]
+  set far {}
+  foreach iterm [input_loads $net] {
+    set load [$iterm getInst]
+    if {![[$load getMaster] isBlock] && ![is_repeater $load] && ![is_gate $load] \
+      && [distance $driver_point [iterm_xy $iterm]] > $far_sink_um} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far] > 0} {
+    set first [iterm_xy [lindex $far 0]]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance $first [iterm_xy $iterm]] <= 20.0} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set name clock_far_$far_buffers
+    add_buffer $tree_cell $net $group [centroid $group] $name
+    puts [format "Clock: %s drives %d registers %.0f um from %s" $name [llength $group] \
+      [distance $driver_point [centroid $group]] [$inst getName]]
+    incr far_buffers
+    set far $rest
+  }
+}
+puts "Clock: $far_buffers buffers beside far registers"
+
 # Find the balance units below a net
 # A unit is a gate's clock pin, with the registers behind it, or the registers that one leaf net drives
 # directly. Each unit can be delayed on its own by a buffer in front of its pins.
@@ -604,6 +681,13 @@ for {set round 0} {$round < 10} {incr round} {
   if {[llength $steps] > 0} {
     set balance_step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
   }
+
+  # Hold the target at the first round's latest unit
+  # A unit that overshoots would otherwise become the next round's target, and the latest arrival crept up by
+  # 12 ps over nine rounds in run route-4.
+  if {$round == 0} {
+    set target $latest
+  }
   array unset added_before
   puts [format "Clock: balance round %d, %d units, mean arrivals %.1f to %.1f ps, step %.1f ps" $round \
     [llength $units] $earliest $latest $balance_step]
@@ -617,14 +701,14 @@ for {set round 0} {$round < 10} {incr round} {
     lassign $unit net pins sinks
     set key [iterm_name [lindex $sinks 0]]
     if {[info exists unit_step($key)]} {
-      set count [expr {int(($latest - $mean) / (1.05 * max($unit_step($key), $balance_step)))}]
+      set count [expr {int(($target - $mean) / (1.05 * max($unit_step($key), $balance_step)))}]
     } else {
-      set count [expr {int(0.7 * ($latest - $mean) / $balance_step)}]
-      if {$count == 0 && $latest - $mean > 1.3 * $balance_step} {
+      set count [expr {int(0.7 * ($target - $mean) / $balance_step)}]
+      if {$count == 0 && $target - $mean > 1.3 * $balance_step} {
         set count 1
       }
     }
-    if {$count == 0} {
+    if {$count <= 0} {
       continue
     }
     set added_before($key) [list $count $mean]
