@@ -21,7 +21,7 @@ file mkdir $report_dir
 if {![info exists ::env(CLOCK_CHECK_CORNER)]} {
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
   set runs {}
-  foreach corner {SS FF} {
+  foreach corner {SS TT FF} {
     foreach mode {func shift} {
       set result $report_dir/${mode}_$corner.txt
       file delete $result

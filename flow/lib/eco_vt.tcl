@@ -21,8 +21,6 @@ foreach net [$db_block getNets] {
 }
 puts "eco_vt: wires of [expr {[llength $held_wires] / 2}] nets held"
 
-set ::clock_tree_built 1
-read_constraints func
 set_parasitics
 set_dont_use $synth_dont_use
 
@@ -35,10 +33,16 @@ proc report_slack {label} {
 }
 
 # Time with the ECO stage's extracted parasitics
+# The constraints are read after the SPEF, as sign-off reads them. Their port budgets count from the register
+# nearest the mean clock arrival when they are read, and read before the SPEF they took one whose extracted
+# arrival was 16.4 ps later than sign-off's choice at FF, so that a scan input read +4.9 ps of hold here and
+# -6.5 ps at sign-off (run signoff-6). With two corners loaded the register is the one nearest the mean at both.
 estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/eco.spef
 }
+set ::clock_tree_built 1
+read_constraints func
 report_slack "eco_vt before"
 
 # Record every master
@@ -56,6 +60,69 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_timing -setup -setup_margin 3 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down
+
+# Swap thresholds on the capture clock of the hold misses
+# A hold miss left after the ECO stage's repair is mended without new wires: a buffer with a slower flavour on the
+# capture register's clock path, nearest the register first, takes the fast one (SLVT), so that the register
+# clocks earlier. A swap stands only if the endpoint gains, no hold slack in the design gets worse than before,
+# and setup at SS stays at least 2 ps or where it was. Swaps go on until every hold slack is at least 3 ps at
+# SS and FF or the worst endpoint has no buffer left to swap.
+set hold_margin 3.0
+proc worst_hold {} {
+  return [expr {min([sta::worst_slack -scene SS -min], [sta::worst_slack -scene FF -min])}]
+}
+proc endpoint_hold {pin} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
+}
+set hold_swaps 0
+set hold_stuck {}
+for {set round 0} {$round < 100} {incr round} {
+  set worst [worst_hold]
+  if {$worst >= $hold_margin} {
+    break
+  }
+  set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  set endpoint [[$path_end path] pin]
+  set endpoint_name [get_full_name $endpoint]
+  if {$endpoint_name in $hold_stuck} {
+    break
+  }
+  # A path end lasts only until the next search, so the clock path's pins are taken first.
+  set clock_pins [[$path_end target_clk_path] pins]
+  set before_endpoint [endpoint_hold $endpoint]
+  set setup_floor [expr {min([sta::worst_slack -scene SS -max], 2.0)}]
+  set fixed 0
+  foreach pin $clock_pins {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      continue
+    }
+    replace_cell $inst [lindex [get_lib_cells */${stem}SL] 0]
+    set after_endpoint [endpoint_hold $endpoint]
+    if {$after_endpoint > $before_endpoint + 0.1 && [worst_hold] >= $worst - 0.01 && \
+        [sta::worst_slack -scene SS -max] >= $setup_floor} {
+      puts [format "eco_vt: %s to %sSL, %s hold %.1f to %.1f ps" [get_full_name $inst] $stem $endpoint_name \
+        $before_endpoint $after_endpoint]
+      incr hold_swaps
+      set fixed 1
+      break
+    }
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+  }
+  if {!$fixed} {
+    lappend hold_stuck $endpoint_name
+    puts [format "eco_vt: no threshold swap mends the hold of %s (%.1f ps)" $endpoint_name $before_endpoint]
+  }
+}
+puts "eco_vt: $hold_swaps clock buffers swapped for hold"
 global_route -end_incremental
 
 # Give back the held wires
