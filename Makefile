@@ -72,7 +72,7 @@ PLACE_INPUTS := $(BUILD)/scan.odb $(LIB) flow/lib/place.tcl constraints/$(BLOCK)
 CTS_INPUTS := $(BUILD)/place.odb $(LIB) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl constraints/$(BLOCK)_func.sdc
 ROUTE_INPUTS := $(BUILD)/cts.odb $(LIB) flow/lib/route.tcl constraints/$(BLOCK)_func.sdc
 ECO_INPUTS := $(BUILD)/route.odb $(LIB) flow/lib/eco.tcl constraints/$(BLOCK)_func.sdc
-ECO_VT_INPUTS := $(BUILD)/eco.odb $(LIB) flow/lib/eco_vt.tcl constraints/$(BLOCK)_func.sdc
+ECO_VT_INPUTS := $(BUILD)/eco.odb $(LIB) flow/lib/eco_vt.tcl flow/lib/clock_gaps.tcl constraints/$(BLOCK)_func.sdc
 FINAL_INPUTS := $(BUILD)/eco_vt.odb $(LIB) flow/lib/final.tcl constraints/$(BLOCK)_func.sdc
 
 # Write a stage's stamp

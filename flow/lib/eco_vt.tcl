@@ -143,6 +143,22 @@ foreach {net holder} $held_wires {
 }
 puts "eco_vt: $restored wires given back"
 
+# Mend gaps in clock wires, and check the result on a DEF written again
+source flow/lib/clock_gaps.tcl
+set wires_def $build_dir/eco_vt_wires.def
+write_def $wires_def
+lassign [mend_clock_gaps $wires_def $db_block] checked mended open
+puts "eco_vt: $checked clock nets checked, $mended gaps mended"
+if {[llength $open]} {
+  fail "clock nets left open: $open"
+}
+write_def $wires_def
+lassign [mend_clock_gaps $wires_def $db_block 0] checked left open
+if {$left > 0 || [llength $open]} {
+  fail "$left gaps in clock wires after mending"
+}
+file delete $wires_def
+
 # Check that only flavours changed
 set swapped 0
 foreach inst [$db_block getInsts] {
