@@ -1,14 +1,14 @@
 name,figure,value
 mld,bench_cycles_per_ktone,3085
-mld,cell_area_um2,18879.4
+mld,cell_area_um2,18889.8
 mld,core_area_um2,46960.1
 mld,die_area_um2,47910.8
 mld,excepted_endpoints,0
 mld,exceptions,4
-mld,hold_slack_ns,0.004938
+mld,hold_slack_ns,-0.006503
 mld,period_ns,0.904225
-mld,power_mw,101.276
-mld,setup_slack_ns,0.00443
+mld,power_mw,101.159
+mld,setup_slack_ns,0.003812
 mld,synth_cells,128612
-mld,timed_endpoints,73010
-mld,wire_length_um,602696
+mld,timed_endpoints,73422
+mld,wire_length_um,602550
