@@ -146,23 +146,25 @@ proc mend_clock_gaps {def_file block {apply 1}} {
     if {[regexp {^END NETS} $line]} {
       break
     }
-    if {[regexp {^\s+- (\S+) .*\+ USE CLOCK} $line -> net_name]} {
+    # A net's header runs over several lines when it has many pins, so USE CLOCK may come after the name's line.
+    if {[regexp {^\s+- (\S+)} $line -> net_name]} {
       set name $net_name
+      set clock 0
       set lines {}
-      set routed 0
-      continue
     }
     if {$name eq ""} {
       continue
     }
-    if {[regexp {^\s+(\+ ROUTED|NEW) } $line]} {
-      set routed 1
+    if {[regexp {\+ USE CLOCK} $line]} {
+      set clock 1
     }
-    if {$routed && [regexp {^\s+(\+ ROUTED|NEW) } $line]} {
+    if {[regexp {^\s+(\+ ROUTED|NEW) } $line]} {
       lappend lines $line
     }
     if {[regexp {;\s*$} $line]} {
-      dict set nets $name $lines
+      if {$clock} {
+        dict set nets $name $lines
+      }
       set name ""
     }
   }
