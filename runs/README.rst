@@ -198,6 +198,16 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 0, 3 open trunk nets
      - 137,393
      - 47,911 die
+   * - ``signoff-7``
+     - eb64197, layout of ``signoff-6`` with the threshold-swap stage's fixes
+     - whole sign-off run, SIGNOFF PASS
+     - +4.0
+     - 0
+     - +3.0 (FF)
+     - \-
+     - 0
+     - 137,393
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
@@ -207,7 +217,8 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `route-3 <route-3.rst>`_, `signoff-2 <signoff-2.rst>`_,
 `route-4, eco-2 <route-4.rst>`_, `signoff-3 and signoff-4 <signoff-3.rst>`_,
 `signoff-5 <signoff-5.rst>`_, `cts-5 and route-5 <route-5.rst>`_,
-`mutants-2 <mutants-2.rst>`_, `signoff-6 <signoff-6.rst>`_.
+`mutants-2 <mutants-2.rst>`_, `signoff-6 <signoff-6.rst>`_,
+`signoff-7 <signoff-7.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the
