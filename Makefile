@@ -72,7 +72,8 @@ PLACE_INPUTS := $(BUILD)/scan.odb $(LIB) flow/lib/place.tcl constraints/$(BLOCK)
 CTS_INPUTS := $(BUILD)/place.odb $(LIB) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl constraints/$(BLOCK)_func.sdc
 ROUTE_INPUTS := $(BUILD)/cts.odb $(LIB) flow/lib/route.tcl constraints/$(BLOCK)_func.sdc
 ECO_INPUTS := $(BUILD)/route.odb $(LIB) flow/lib/eco.tcl constraints/$(BLOCK)_func.sdc
-ECO_VT_INPUTS := $(BUILD)/eco.odb $(LIB) flow/lib/eco_vt.tcl flow/lib/clock_gaps.tcl constraints/$(BLOCK)_func.sdc
+ECO_VT_INPUTS := $(BUILD)/eco.odb $(BUILD)/route.odb $(LIB) flow/lib/eco_vt.tcl flow/lib/clock_gaps.tcl scripts/trunk_wires.py \
+  constraints/$(BLOCK)_func.sdc
 FINAL_INPUTS := $(BUILD)/eco_vt.odb $(LIB) flow/lib/final.tcl constraints/$(BLOCK)_func.sdc
 
 # Write a stage's stamp
@@ -167,6 +168,8 @@ $(BUILD)/eco_vt.stamp: $(BUILD)/eco.odb FORCE
 $(BUILD)/eco_vt.odb: $(BUILD)/eco_vt.stamp
 	$(OPENROAD) -log $(LOGS)/eco_vt.log flow/lib/eco_vt.tcl
 
+$(BUILD)/eco_vt.spef: $(BUILD)/eco_vt.odb
+
 # Fill, final views and the GDS
 final: $(BUILD)/final/$(BLOCK).odb
 
@@ -218,7 +221,7 @@ reset-check: $(BUILD)/synth/$(BLOCK).v
 
 # Project checks on the final layout
 port-inside-final: $(BUILD)/final/$(BLOCK).odb
-	ODB=$< SPEF=$(BUILD)/eco.spef CLOCK_TREE_BUILT=1 $(OPENROAD) scripts/port_inside.tcl
+	ODB=$< SPEF=$(BUILD)/eco_vt.spef CLOCK_TREE_BUILT=1 $(OPENROAD) scripts/port_inside.tcl
 
 check-final: $(BUILD)/final/$(BLOCK).odb
 	DESIGN_FILE=$< $(OPENROAD) scripts/check_pin_match.tcl
@@ -231,7 +234,7 @@ VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 .PHONY: views liberty-check check-views
 
-views: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco.spef
+views: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco_vt.spef
 	mkdir -p $(VIEWS)/work
 	VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/work/views.log flow/lib/views.tcl
 	PIN_ORDER=$(VIEWS)/$(BLOCK).pins PIN_CONFIG=flow/$(BLOCK)/pins.cfg tclsh scripts/check_pin_order.tcl
@@ -240,7 +243,7 @@ views: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco.spef
 	done
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/work/model_$$corner.log flow/lib/views_corner.tcl; \
-	  cp $(BUILD)/eco.spef $(VIEWS)/$(BLOCK)_$$corner.spef; \
+	  cp $(BUILD)/eco_vt.spef $(VIEWS)/$(BLOCK)_$$corner.spef; \
 	done
 	for mode in func shift; do \
 	  MODE=$$mode VIEWS=$(VIEWS) sta -no_init -no_splash -exit flow/lib/views_readback.tcl; \
@@ -249,10 +252,10 @@ views: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco.spef
 	@echo "views: written to $(VIEWS)"
 
 # Each corner's model against the macro's own timing
-liberty-check: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco.spef
+liberty-check: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco_vt.spef
 	@failed=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner LIBERTY=$(VIEWS)/$(BLOCK)_$$corner.lib ODB=$(BUILD)/final/$(BLOCK).odb SPEF=$(BUILD)/eco.spef \
+	  CORNER=$$corner LIBERTY=$(VIEWS)/$(BLOCK)_$$corner.lib ODB=$(BUILD)/final/$(BLOCK).odb SPEF=$(BUILD)/eco_vt.spef \
 	    $(OPENROAD) scripts/liberty_check.tcl || failed=1; \
 	done; \
 	exit $$failed

@@ -143,9 +143,55 @@ foreach {net holder} $held_wires {
 }
 puts "eco_vt: $restored wires given back"
 
+# Put back trunk wires that the ECO's routing moved
+# The ECO keeps the wires of clock nets whose cells it leaves alone, yet its detailed routing moved 11 of the 12
+# nets with the trunk's wide rule, clk_root_out from 106 um of wide M6 to 103 um of M2, and the trunk to the taps
+# took 23 ps more (run signoff-7). The routed database's wire of such a net is put back where no wire of the ECO
+# lies within the rule's spacing of it (scripts/trunk_wires.py) and the net's pins are the same as after routing.
+set routed_def $build_dir/eco_vt_routed.def
+set wires_def $build_dir/eco_vt_wires.def
+set script [open $build_dir/eco_vt_routed.tcl w]
+puts $script "read_db $build_dir/route.odb\nwrite_def $routed_def"
+close $script
+exec openroad -no_init -no_splash -threads 1 -exit $build_dir/eco_vt_routed.tcl >@ stdout 2>@ stderr
+write_def $wires_def
+set verdicts [exec python3 scripts/trunk_wires.py $routed_def $wires_def]
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $build_dir/route.odb
+set routed_block [[$routed_db getChip] getBlock]
+proc pin_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $names]
+}
+set restored_trunks 0
+foreach line [split $verdicts "\n"] {
+  if {[regexp {^keep (\S+) (.*)$} $line -> name reason]} {
+    puts "eco_vt: trunk wire of $name left as routed by the ECO, since $reason lies within its spacing"
+    continue
+  }
+  if {![regexp {^restore (\S+)$} $line -> name]} {
+    fail "unread line from scripts/trunk_wires.py: $line"
+  }
+  set net [$db_block findNet $name]
+  set routed_net [$routed_block findNet $name]
+  if {[pin_names $net] ne [pin_names $routed_net]} {
+    puts "eco_vt: trunk wire of $name left as routed by the ECO, since its pins changed"
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  [odb::dbWire_create $net] append [$routed_net getWire]
+  puts "eco_vt: trunk wire of $name put back as routed"
+  incr restored_trunks
+}
+odb::dbDatabase_destroy $routed_db
+file delete $routed_def $build_dir/eco_vt_routed.tcl
+puts "eco_vt: $restored_trunks trunk wires put back"
+
 # Mend gaps in clock wires, and check the result on a DEF written again
 source flow/lib/clock_gaps.tcl
-set wires_def $build_dir/eco_vt_wires.def
 write_def $wires_def
 lassign [mend_clock_gaps $wires_def $db_block] checked mended open
 puts "eco_vt: $checked clock nets checked, $mended gaps mended"
@@ -173,5 +219,23 @@ foreach inst [$db_block getInsts] {
   incr swapped
 }
 puts "eco_vt: $swapped cells swapped to another threshold flavour"
+
 report_slack "eco_vt after"
 finish_stage eco_vt $build_dir/eco_vt.odb
+
+# Extract the final wires
+# The trunk wires put back and the runs added to clock nets change the parasitics, so the stage writes its own
+# SPEF, which the views and the project's checks read. Extraction drops the router's patches from the database
+# in memory (see the routing stage), so it runs on the written database in a session of its own.
+set script [open $build_dir/eco_vt_extract.tcl w]
+puts $script "read_db $build_dir/eco_vt.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_vt.spef"
+close $script
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $build_dir/eco_vt_extract.tcl >@ stdout 2>@ stderr
+file delete $build_dir/eco_vt_extract.tcl
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/eco_vt.spef
+}
+report_slack "eco_vt extracted"

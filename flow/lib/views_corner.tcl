@@ -11,7 +11,7 @@ file mkdir $views_dir
 read_libraries $corner
 read_db $build_dir/final/$design.odb
 set_parasitics
-read_spef $build_dir/eco.spef
+read_spef $build_dir/eco_vt.spef
 
 # Drop the clocks' driving cell
 # The model writer adds the clock port's driving cell delay to every arc, so the clocks enter the model with
@@ -52,7 +52,7 @@ close $handle
 # the writer times. The SPEF is read again, because a load set after it is timed wrongly.
 set_load $load [all_outputs]
 unset_timing_derate
-read_spef $build_dir/eco.spef
+read_spef $build_dir/eco_vt.spef
 set arrivals [dict create]
 foreach port [all_outputs] {
   foreach edge {rise fall} {

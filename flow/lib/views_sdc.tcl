@@ -11,7 +11,7 @@ file mkdir $views_dir/work
 read_libraries SS
 read_db $build_dir/final/$design.odb
 set_parasitics
-read_spef $build_dir/eco.spef
+read_spef $build_dir/eco_vt.spef
 set ::clock_tree_built 1
 read_constraints $mode
 
