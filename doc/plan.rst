@@ -545,12 +545,12 @@ strip to the east edge and wrap around the SRAMs into the southwest corner
 (picture of run ``route-4``). The clock tree allows for this with its six taps
 and split clock gates, described below.
 
-This placement stands. Setup and hold close on it after routing (+4.4 ps and
-+4.9 ps in run ``signoff-5``), global routing has no overflow, and of the
-356 ps of clock insertion in run ``route-4`` the trunk took 188 ps and the
-gates' own trees set the latest arrival, neither of which depends on where the
-units lie. The closure of the clock targets therefore went into the tree, and
-placement was not reopened. Fences would rerun placement, the tree, routing and
+This placement stands. Setup and hold close on it after routing (+4.0 ps and
++4.9 ps in run ``signoff-8``), global routing has no overflow, and the clock
+insertion closed in the tree and the ECO (``clk`` at most 342.2 ps at SS on
+the same layout), since the trunk and the gates' own trees set the latest
+arrival, neither of which depends on where the units lie. Placement was
+therefore not reopened. Fences would rerun placement, the tree, routing and
 the ECO, about three hours, and their effect on wire length and timing was not
 measured.
 
@@ -632,17 +632,34 @@ balanced against each other. The ``cfg_clk`` trunk runs north along the west
 edge to a tap in the north strip and east along the south edge to one in the
 south strip.
 
-The released layout (run ``signoff-5``) misses two clock targets, and run
-``route-5`` tried to close them in the tree. It gave the trunk 0.16 µm wires
-(which the extraction did not show to be faster), placed each tap at its
-loads' centroid, split the gates into groups of at most 30 registers, added a
-buffer beside every register more than 60 µm from its leaf driver, held the
-balance at its first round's target, and took balance buffers out again at
-the timing ECO with the extracted parasitics. Rerun to the end in a scratch
-build, its layout measured 340.2 ps (``clk``) and 338.6 ps (``cfg_clk``) of
-insertion at SS and 53.3 ps of clock slew at TT, but it had no sign-off run,
-so it is not released. The record of that run gives the figures, and the flow keeps the
-released tree.
+The layout of run ``signoff-5`` missed two clock targets (62.4 ps of clock
+slew at TT behind one gate copy of 37 registers, and 356.1 and 396.3 ps of
+insertion at SS), and the tree now follows run ``route-5``. Each gate with
+more than 30 registers is copied, one copy for every 30, and a register more
+than 60 µm from its leaf driver gets a buffer of its own. Each tap stands at
+the centroid of its loads rather than at the centre of its sixth. The balance
+pads every unit to a target fixed at its first round, so that the later
+rounds don't chase a moving latest arrival. The timing ECO then reads the
+extracted arrivals and takes balance buffers out of the units that clock
+later than 325 ps at SS, one buffer for every 19 ps over, and keeps the
+wires of every clock net that it doesn't change through its full routing.
+
+The trunk's wires are 0.16 µm wide on M6 and M7, with 0.072 µm of spacing.
+The extraction shows no gain from the width: the SPEF gives the 74.7 µm wide
+M6 run of ``cfg_clk_north_1_out`` 889 Ω, 11.9 Ω/µm, which is the kit's
+resistance per µm of a minimum-width M6 wire, so the extraction rules take
+the resistance per length of a layer whatever the wire's width. The wide wire
+is kept, since the timing of the layouts that pass rests on it and its
+spacing lowers the coupling. The ECO's detailed routing left three trunk nets
+open, with a zero-length wire where a piece of a wide run had been (run
+``signoff-6``), so the threshold-swap stage finds such gaps in the clock
+wires and joins them with a run on the same track at the layer's own width.
+The same routing moved 11 of the 12 wide trunk nets onto other layers, among
+them ``clk_root_out`` from 106 µm of wide M6 to 103 µm of M2, and the trunk
+to the taps took 23 ps more (run ``signoff-7``). The threshold-swap stage
+therefore puts back the routed wire of each such net whose old track no wire
+of the ECO now crowds (4 of the 11, ``clk_root_out`` among them), and extracts
+the result again.
 
 Insertion at every register and macro clock pin is at most 350 ps, and skew
 at most 80 ps, for both clocks at SS and FF. A project script measures both
@@ -718,30 +735,32 @@ and 27 ps of uncertainty.
      - 15 chains of 1,142 flops on ``clk``, one of 351 on ``cfg_clk``
      - ``place-2``
    * - Clock insertion at SS, routed
-     - ``clk`` 305.5 to 356.1 ps, ``cfg_clk`` 328.0 to 396.3 ps
-     - ``route-4``
+     - ``clk`` 301.8 to 342.2 ps, ``cfg_clk`` 288.6 to 323.1 ps
+     - ``signoff-8``
    * - Clock skew at SS, routed
-     - 50.7 ps (``clk``), 68.3 ps (``cfg_clk``)
-     - ``route-4``
+     - 40.4 ps (``clk``), 34.5 ps (``cfg_clk``)
+     - ``signoff-8``
    * - Clock insertion at FF, routed
-     - ``clk`` 206.5 to 240.6 ps, ``cfg_clk`` 214.1 to 249.6 ps
-     - ``route-4``
+     - ``clk`` 202.6 to 233.0 ps, ``cfg_clk`` 185.5 to 215.6 ps
+     - ``signoff-8``
+   * - Clock slew at TT
+     - at most 53.3 ps
+     - ``signoff-8``
    * - Inside part of the ``n_`` and ``s_`` paths
-     - at most 288.6 ps (``s_wdata[31]``)
-     - ``route-4``
-   * - Setup and hold after the timing ECO
-     - +4.4 ps at SS and +4.9 ps at FF, no router violation
-     - ``signoff-5``
+     - at most 275.7 ps (``n_awready``)
+     - ``signoff-8``
+   * - Setup and hold after the timing ECO and the threshold swap
+     - +4.0 ps at SS and +4.9 ps at FF, no router violation
+     - ``signoff-8``
    * - Static IR drop at TT
-     - 1.59% (VDD) and 1.28% (VSS)
-     - ``signoff-5``
+     - 1.51% (VDD) and 1.28% (VSS)
+     - ``signoff-8``
    * - Sign-off
-     - SIGNOFF OPEN: 27 checks pass, 11 clock pins at up to 62.4 ps of
-       slew at TT
-     - ``signoff-5``
+     - SIGNOFF PASS, 29 checks pass
+     - ``signoff-8``
    * - Liberty models against the netlist
      - 1,752 of 1,752 arcs within 3% or 10 ps at SS, TT and FF
-     - ``views-1``
+     - ``signoff-8``
    * - Column of four, worst link slack
-     - setup +1,338.1 ps and hold +165.4 ps at SS, hold +84.6 ps at FF
-     - ``column-1``
+     - setup +1,339.8 ps and hold +196.8 ps at SS, hold +76.1 ps at FF
+     - ``signoff-8``

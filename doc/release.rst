@@ -1,11 +1,11 @@
-Rumba-MLD release 1.0
+Rumba-MLD release 1.1
 =====================
 
-Release 1.0 of the ``mld`` macro is the layout built by commit 97c6bf6 and
-judged in run ``signoff-5``. The flow of the release commit rebuilds the same
-layout, since every stage's inputs are the same. The block is not signed off:
-the sign-off command gives SIGNOFF OPEN, with the clock slew open, and the
-clock insertion at SS misses its limit.
+Release 1.1 of the ``mld`` macro is the layout built by the flow of commit
+04a036a and judged in run ``signoff-8``, which gave SIGNOFF PASS. The
+project's own checks pass on the same layout. It replaces release 1.0 (run
+``signoff-5``), which missed the clock slew at TT and the clock insertion at
+SS.
 
 Contents
 --------
@@ -13,10 +13,11 @@ Contents
 * The RTL, frozen at commit 5f7a7ea, the self-checking testbench, the
   reference model and its generated cases.
 * The flow from synthesis to the GDS, with the clock tree, the timing ECO and
-  the threshold swap, which ``make signoff`` reruns from a clean checkout.
+  the threshold-swap stage, which ``make signoff`` runs from a clean checkout.
 * The hand-off views in ``views/``: the abstract LEF, Liberty at SS, TT and
-  FF, the functional and scan shift SDC and the pin-order file. ``make views``
-  also writes the GDS, the netlist and a SPEF for each corner.
+  FF (each written in a session with that corner alone), the functional and
+  scan shift SDC and the pin-order file. ``make views`` also writes the GDS,
+  the netlist and a SPEF for each corner.
 * The integration notes, the plan, the interface specification and the
   design review.
 
@@ -24,40 +25,38 @@ What was run
 ------------
 
 * ``signoff run signoff/mld.toml -j 6 --record`` on the release layout (run
-  ``signoff-5``)::
+  ``signoff-8``, ``signoff/pending`` empty)::
 
-     SIGNOFF OPEN mld (not signed off): 27 passed; open: clocks
+     SIGNOFF PASS mld: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-* The project's checks on the same layout: scan shift through all 16 chains
-  of the final netlist, four-state reset on RTL and netlist, the inside part
-  of the port paths (288.6 ps against 630 ps), pin match, floorplan and SLVT
-  share (20.7%), all passing, and the clock check, which fails at SS.
-* ``make views``, the Liberty check at SS, TT and FF (every one of 1,752 arcs
-  within 3% or 10 ps), the pin match on the abstract and the pin-order file,
-  and the column of four at SS and FF (runs ``views-1`` and ``column-1``).
-* ``make ci`` on a clean clone with an empty home folder (commit 8341636,
-  13 minutes), with the testbench, coverage (100% of lines and branches) and
-  mutants (28 of 30, 19 of 20 in control).
+* The project's checks on the same layout (``make project-checks``): scan
+  shift through all 16 chains of the final netlist, four-state reset on RTL
+  and netlist, the clock check at SS, TT and FF, the inside part of the port
+  paths, pin match on the layout, the LEF and the pin-order file, floorplan
+  and SLVT share, the Liberty models against the macro's own timing, and the
+  column of four at SS and FF. The figures are in the README and in
+  ``runs/signoff-8.rst``.
+* ``make signoff`` from a clean clone with an empty build folder (run
+  ``signoff-9``), which passed every sign-off check but ``rebuilt``, since
+  the rebuilt layout differs (see below).
+* ``make ci`` on a clean clone with an empty home folder, with the testbench,
+  coverage (100% of lines and branches) and mutants (28 of 30, 19 of 20 in
+  control).
 * ``make formal``: the proofs behind the three surviving mutants (run
-  ``mutants-2``).
+  ``mutants-2``), not run again for this release, since the RTL is unchanged.
 
-``signoff run signoff/mld.toml --release`` was not run, since its bars allow
-nothing open.
+``signoff run signoff/mld.toml --release`` was not run.
 
 What is open
 ------------
 
-* The clock slew at TT, 62.4 ps at 11 pins against 60 ps, all behind one
-  clock gate copy of 37 registers.
-* The clock insertion at SS, 356.1 ps on ``clk`` and 396.3 ps on ``cfg_clk``
-  against 350 ps. FF and the skew are within their limits.
-* Run ``route-5`` carries the fixes for both (gate groups of at most 30
-  registers, and balance buffers taken out at the timing ECO with the
-  extracted parasitics). Rerun to the end in a scratch build, its layout
-  measured 340.2 and 338.6 ps of insertion and 53.3 ps of clock slew at TT,
-  with hold at +4.9 ps at FF in a fresh session, but had no sign-off run, so
-  the flow of this release keeps the tree of the released layout. The scripts of that run are
-  in the history at commit a78e387.
+* A rebuild from an empty build folder gives a slightly different layout:
+  four cells came out of the clock tree stage mirrored differently, and the
+  rebuilt Liberty and SDC views differ from the committed ones by more than
+  the 1% that ``rebuilt`` allows in some entries. The committed views belong
+  to the release layout.
+* The hold margin is +4.9 ps at FF, and the timing ECO's routing moves most of
+  the wide trunk nets; see the README's open items.
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.

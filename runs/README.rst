@@ -208,6 +208,26 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 0
      - 137,393
      - 47,911 die
+   * - ``signoff-8``
+     - 04a036a, ``signoff-7`` with trunk wires put back
+     - whole sign-off run, SIGNOFF PASS (release 1.1)
+     - +4.0
+     - 0
+     - +4.9 (FF)
+     - \-
+     - 0
+     - 137,393
+     - 47,911 die
+   * - ``signoff-9``
+     - ffd8fed to 04a036a, empty build folder
+     - ``make signoff``, all but ``rebuilt`` pass
+     - +3.2
+     - 0
+     - +4.0 (FF)
+     - \-
+     - 0
+     - 137,394
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
@@ -218,7 +238,8 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `route-4, eco-2 <route-4.rst>`_, `signoff-3 and signoff-4 <signoff-3.rst>`_,
 `signoff-5 <signoff-5.rst>`_, `cts-5 and route-5 <route-5.rst>`_,
 `mutants-2 <mutants-2.rst>`_, `signoff-6 <signoff-6.rst>`_,
-`signoff-7 <signoff-7.rst>`_.
+`signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_,
+`signoff-9 <signoff-9.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the

@@ -7,56 +7,57 @@ interferer, triangularizes the channel, enumerates up to 12 interferer
 hypotheses in four lanes, and emits 8-bit LLRs for QPSK to 256-QAM. The modem
 die abuts four instances in a column.
 
-This is release 1.0 of the macro. Its layout was built by commit 97c6bf6 and
-judged in run `signoff-5`, and the flow at this release rebuilds the same
-layout. The block is **not signed off**: the sign-off command gives SIGNOFF
-OPEN, with 27 checks passed and the clock slew open, and the project's clock
-check misses the 350 ps insertion limit at SS. Both misses are listed below
-and in `signoff/pending`.
+This is release 1.1 of the macro. Its layout was built by commit 04a036a's
+flow and judged in run `signoff-8`, which gave **SIGNOFF PASS** with 29
+checks passed, and the project's own checks pass on the same layout. A
+rebuild from an empty build folder (run `signoff-9`) signs off on every check
+but `rebuilt`: the clock tree stage does not repeat exactly, so its layout
+and views differ a little from the committed ones (see the open items).
 
-![Layout of mld](runs/route-4.png)
+![Layout of mld](runs/route-5.png)
 
-Routed layout of the release, placed and routed in run `route-4` and
-finished in `signoff-5`. SRAMs are dark grey, the QR red, the lanes blue,
-cyan, green and violet, the minimum trees orange, the LLR unit pink, the tone
-and factor buffer registers brown, configuration black and other logic light
-grey.
+Routed layout of the release, placed in run `route-4`, clocked and routed in
+run `route-5` and finished in `signoff-8`. SRAMs are dark grey, the QR red,
+the lanes blue, cyan, green and violet, the minimum trees orange, the LLR
+unit pink, the tone and factor buffer registers brown, configuration black
+and other logic light grey.
 
 ## Targets and measured results
 
 Times are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a
 row says otherwise. SRAM timing and power rest on the kit's typical-only
-views, so figures that involve them are estimates.
+views, so figures that involve them are estimates. Every figure is from the
+layout of run `signoff-8` (commit 04a036a) unless the row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `clocks` open on 11 pins at up to 62.4 ps of slew at TT (missed) | `signoff-5`, 97c6bf6 |
-| Core clock setup | 904.225 ps | +4.4 ps at SS | `signoff-5`, 97c6bf6 |
-| Hold at SS, TT and FF | no miss | +4.9 ps at FF, the worst corner | `signoff-5`, 97c6bf6 |
-| Clock insertion | at most 350 ps | `clk` 305.5 to 356.1 ps, `cfg_clk` 328.0 to 396.3 ps at SS (missed); FF 206.5 to 249.6 ps | `signoff-5` layout, `scripts/clock_check.tcl` |
-| Clock skew | at most 80 ps | 50.7 ps (`clk`), 68.3 ps (`cfg_clk`) at SS | `signoff-5` layout, `scripts/clock_check.tcl` |
-| Clock slew | at most 60 ps at TT | 62.4 ps at 11 of 17,487 pins (missed) | `signoff-5`, 97c6bf6 |
-| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `signoff-5`, `test=workload` |
-| Bit-exact LLRs | every beat equals the model | 12 of 12 bench runs pass on the RTL, and on the netlists with the bench of 97c6bf6 | CI on 8341636, `signoff-5` |
-| Coverage | 90% of lines and branches | 100% and 100% | CI on 8341636 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the 3 survivors are proved harmless in `formal/` | CI on 8341636, `mutants-2` |
-| Cells | about 50,000 (estimate), lock 100,000 | 128,612 synthesized, 137,942 routed | `synth-2`, `signoff-5` |
-| Die area | at most 47,911 um2, 4:3 at 53% | 252.774 x 189.540 um, 47,911 um2 | `signoff-5`, 97c6bf6 |
-| SLVT share | at most 35% of cells | 20.7% | `signoff-5` layout, `scripts/check_floorplan.tcl` |
-| Inside part of `n_` and `s_` paths | at most 630 ps | 288.6 ps at `s_wdata[31]` | `signoff-5` layout, `scripts/port_inside.tcl` |
-| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `views-1`, `scripts/check_pin_match.tcl` |
-| Liberty against the macro | within 3% or 10 ps | 1,752 of 1,752 arcs at each of SS, TT and FF | `views-1`, `scripts/liberty_check.tcl` |
-| Committed views equal the rebuilt ones | `rebuilt` passes | 7 of 7 | `views-1`, sign-off `--only rebuilt` |
-| Column of four | no miss on the links | setup +1,338.1 ps, hold +165.4 ps at SS, hold +84.6 ps at FF | `column-1`, `scripts/column_check.tcl` |
-| Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain of the final netlist | `signoff-5` layout, `scripts/scan_shift.tcl` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | `signoff-8`, 04a036a |
+| Core clock setup | 904.225 ps | +4.0 ps at SS | `signoff-8`, 04a036a |
+| Hold at SS, TT and FF | no miss | +4.9 ps at FF, +9.3 ps at TT, +12.3 ps at SS | `signoff-8`, 04a036a |
+| Clock insertion | at most 350 ps | `clk` 301.8 to 342.2 ps, `cfg_clk` 288.6 to 323.1 ps at SS; TT and FF lower | `signoff-8` layout, `scripts/clock_check.tcl` |
+| Clock skew | at most 80 ps | 40.4 ps (`clk`), 34.5 ps (`cfg_clk`) at SS | `signoff-8` layout, `scripts/clock_check.tcl` |
+| Clock slew | at most 60 ps at TT | 53.3 ps, no pin over | `signoff-8`, 04a036a |
+| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `signoff-8`, `test=workload` |
+| Bit-exact LLRs | every beat equals the model | 12 of 12 bench runs pass on the RTL, and on the netlists | `signoff-8` (`bench`, `gatesim`) |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff-8` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the 3 survivors are proved harmless in `formal/` | `signoff-8`, `mutants-2` |
+| Cells | about 50,000 (estimate), lock 100,000 | 128,612 synthesized, 137,393 placed | `synth-2`, `signoff-8` |
+| Die area | at most 47,911 um2, 4:3 at 53% | 252.774 x 189.540 um, 47,911 um2 | `signoff-8`, 04a036a |
+| SLVT share | at most 35% of cells | 20.9% (28,709 of 137,393) | `signoff-8` layout, `scripts/check_floorplan.tcl` |
+| Inside part of `n_` and `s_` paths | at most 630 ps | 275.7 ps at `n_awready` | `signoff-8` layout, `scripts/port_inside.tcl` |
+| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `signoff-8` layout, `scripts/check_pin_match.tcl` |
+| Liberty against the macro | within 3% or 10 ps | 1,752 of 1,752 arcs at each of SS, TT and FF | `signoff-8` views, `scripts/liberty_check.tcl` |
+| Committed views equal the rebuilt ones | `rebuilt` passes | 7 of 7 on the release build; 2 of 7 on a rebuild from an empty folder | `signoff-8`; `signoff-9` |
+| Column of four | no miss on the links | setup +1,339.8 ps, hold +196.8 ps at SS, hold +76.1 ps at FF | `signoff-8` views, `scripts/column_check.tcl` |
+| Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain of the final netlist | `signoff-8` layout, `scripts/scan_shift.tcl` |
 | Control outputs after reset | none unknown | none on RTL and synthesized netlist | `scripts/reset_xcheck.tcl` |
-| IR drop, per rail | at most 2% | VDD 1.59%, VSS 1.28% | `signoff-5`, 97c6bf6 |
-| Power | none set | 101.3 mW at TT on the workload | `signoff-5`, 97c6bf6 |
-| DRC, LVS | no marker beyond a stock block's | pass (DRC on 99 of 494 windows; LVS as a metal trace, since the kit has no LVS deck) | `signoff-5`, 97c6bf6 |
+| IR drop, per rail | at most 2% | VDD 1.51%, VSS 1.28% | `signoff-8`, 04a036a |
+| Power | none set | 101.2 mW at TT on the workload, 10.4 mW of it in the clock network | `signoff-8`, 04a036a |
+| DRC, LVS | no marker beyond a stock block's | pass, no open, short or rule violation (DRC on 99 of 494 windows; LVS as a metal trace, since the kit has no LVS deck) | `signoff-8`, 04a036a |
 
-## Release 1.0
+## Release 1.1
 
-The release holds the RTL, the testbench, the flow that rebuilds the layout
+The release holds the RTL, the testbench, the flow that builds the layout
 from a clean checkout, the sign-off configuration, and the hand-off views in
 `views/` (abstract LEF, Liberty at SS, TT and FF, the functional and scan
 shift SDC, and the pin-order file). `make views` also writes the GDS, the
@@ -72,7 +73,7 @@ committed case files equal the generator's output, runs the testbench with
 coverage and mutants under the sign-off command, and takes the design through
 global placement and scan stitching with the floorplan, pin-match, bump and
 constraint checks and the sign-off command's early run. On a clean checkout it
-took 12 minutes on this machine's 15 cores.
+took 11 minutes on this machine's 15 cores (commit 04a036a).
 
 `make signoff` rebuilds the level from a clean checkout to the GDS in
 `build/mld/final/`, builds the hand-off views, runs `signoff run
@@ -80,7 +81,9 @@ signoff/mld.toml` on it, and then the project's own checks (scan shift on the
 final netlist, four-state reset, clock insertion and skew, the inside part of
 the port paths, pin match on the layout and the views, floorplan, SLVT share
 and routing layers, the Liberty models against the macro's own timing, and a
-column of four instances). It takes about four hours with 8 threads. Each
+column of four instances). It takes about four hours with 8 threads. A
+rebuild does not repeat the release layout exactly (run `signoff-9`), so its
+`rebuilt` check fails on the committed views. Each
 stage reruns only when the content of its inputs or the thread count changes,
 so keep `THREADS` the same for every `make` call on one build folder.
 
@@ -117,21 +120,29 @@ fails on any other die, and the locked limits hold it as a goal.
 
 ## Open items and known weaknesses
 
-The block is not signed off. Each miss of the sign-off command and of the
-project's checks stands in `signoff/pending` with its figure and cause:
+The block is signed off on the layout of run `signoff-8`, and
+`signoff/pending` is empty. What remains:
 
-- Clock insertion at SS is 356.1 ps for `clk` and 396.3 ps for `cfg_clk`
-  against 350 ps, skew at most 68.3 ps, and FF within the limit. The trunk
-  takes about 188 ps, and the balance pads every unit up to the latest gate
-  copies of the QR. Run `route-5` cut it to 352.4 and 360.5 ps after routing
-  and, with balance buffers taken out at the timing ECO, to an estimated
-  330.4 and 322.4 ps. Its ECO, rerun to the end in a scratch build, routed
-  clean and measured 340.2 and 338.6 ps with the worst clock slew at 53.3 ps
-  at TT, with hold at +4.9 ps at FF in a fresh session (-12.1 ps in the ECO's
-  own), and had no sign-off run, so it is not released (see `runs/route-5.rst`).
-- 11 clock pins behind one clock gate copy of 37 registers read up to 62.4 ps
-  of slew at TT against 60 ps. Run `route-5` splits the gates into groups of
-  at most 30 registers, which read 53.3 ps in the rerun above.
+- A rebuild from an empty build folder does not give the same layout. In the
+  clock tree stage four cells came out mirrored differently from the same
+  placed database at the same thread count (the tree itself was equal byte
+  for byte), and routing and the ECO then differ. The rebuild (run
+  `signoff-9`) passes every check but `rebuilt`, whose Liberty and SDC views
+  differ from the committed ones by more than 1% in some entries. The stage
+  that does not repeat was not found; `optimize_mirroring` and the detailed
+  placement after the repairs are the candidates.
+- The timing ECO's detailed routing moves most of the wide trunk nets onto
+  other layers and can leave a piece of one out. The threshold-swap stage
+  puts back the routed trunk wires whose tracks are still free (4 of 11 on
+  this layout) and joins gaps in clock wires; the trunk still takes more
+  than after routing. The wide rule itself gives no speed in the
+  extraction, whose resistance per µm does not depend on the width.
+- The hold slack is small: +4.9 ps at FF, on a scan chain step inside the QR
+  (`u_qr.p4_flip_q_reg` to `u_qr.s3_out[75]_reg/SI`). The threshold-swap
+  stage mends hold misses left after the ECO by swapping the capture clock's
+  buffers to SLVT, which also moves the clock of every register behind
+  them; on this layout it swapped the seven balance buffers in front of
+  `s_awaddr[0]_reg`, which took -6.5 ps at FF from a scan input before.
 - The Liberty models carry nominal timing, with one clock-to-output table for
   setup and hold, and their clock-to-output tables are shifted by script to
   the netlist's arrival at the SDC's load (see `runs/views-1.rst`).
@@ -140,7 +151,7 @@ project's checks stands in `signoff/pending` with its figure and cause:
   5,461, which the reference model gives as 2,514 at most.
 - The three-carrier rate needs four lanes. Three lanes, the count nearest the
   requirements' 50,000 cells, measured 4,085 cycles per 1,000 tones (run
-  `lanes-3`). The design has about 138,000 cells, within the locked limit.
+  `lanes-3`). The design has about 137,000 cells, within the locked limit.
 - The chain on `cfg_clk` holds 351 flops against 1,142 on each `clk` chain,
   because a chain holds one clock domain only. The 10% balance holds among
   the chains of each clock.
@@ -149,5 +160,4 @@ project's checks stands in `signoff/pending` with its figure and cause:
   gives why this placement stands.
 - The flow sessions before the tree leave `scan_en` free so that repair sees
   the shift paths, which times them at the core period as well.
-- `signoff run signoff/mld.toml --release` was not run, since the clock slew
-  is still open and the release bars allow nothing open.
+- `signoff run signoff/mld.toml --release` was not run.
