@@ -585,6 +585,15 @@ delay does not reduce them as long as the neighbours are balanced to the same
 arrival. Port registers sit beside their pins and clock within 5% of their
 clock's period (45 ps and 90 ps) of the mean arrival.
 
+The constraints take the register nearest the mean arrival as the reference
+of the port budgets when they are read, from the arrivals of that moment.
+Sign-off reads the SPEF first, and so does the last flow stage: read before
+it, the flow took a register 16.4 ps later at FF than sign-off did and saw
++4.9 ps of hold at a scan input that sign-off read as -6.5 ps (run
+``signoff-6``). Hold misses left after the timing ECO are mended in the
+threshold-swap stage, which swaps buffers on the capture clock's path to
+SLVT and so needs no new wire.
+
 The ``n_`` and ``s_`` ports face another copy of this macro, whose inside part
 is this copy's outside part. By the SDC alone, each copy could use
 1,808.4 − 630 − 27 = 1,151 ps inside, and an abutted pair would then need
