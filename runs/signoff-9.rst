@@ -67,5 +67,20 @@ views (1,752 arcs at each corner) and the column of four (SS setup
 
 So the flow closes from an empty folder, but it does not rebuild the
 committed views: the release's views belong to the layout of ``signoff-8``.
-The mirroring in the clock tree stage has to repeat before ``rebuilt`` can
-pass on a clean rebuild; which command does not repeat was not found.
+
+The step that does not repeat
+-----------------------------
+
+``scripts/cts_repeat.tcl`` runs the clock tree stage's steps after the tree
+on ``cts_tree.odb`` and writes a DEF after each. Two runs side by side at 8
+threads gave equal DEF files after ``repair_design``, both timing repairs and
+``detailed_placement``, and different ones after ``optimize_mirroring``::
+
+   det1: [INFO DPL-0020] Mirrored 39839 instances   HPWL after 526647.0 u
+   det2: [INFO DPL-0020] Mirrored 39837 instances   HPWL after 526646.9 u
+
+with the same four cells mirrored otherwise as in the rebuild. The placement
+stage calls ``optimize_mirroring`` too, and gave equal databases in both
+builds. Taking the mirroring out of the clock tree stage (it gains 1.5% of
+wire length) changes every later stage, so it needs a rebuild from the tree
+and was not done in this run.

@@ -128,9 +128,10 @@ The block is signed off on the layout of run `signoff-8`, and
   placed database at the same thread count (the tree itself was equal byte
   for byte), and routing and the ECO then differ. The rebuild (run
   `signoff-9`) passes every check but `rebuilt`, whose Liberty and SDC views
-  differ from the committed ones by more than 1% in some entries. The stage
-  that does not repeat was not found; `optimize_mirroring` and the detailed
-  placement after the repairs are the candidates.
+  differ from the committed ones by more than 1% in some entries. The step
+  that does not repeat is the stage's `optimize_mirroring` (two runs of
+  `scripts/cts_repeat.tcl` on the same tree differ only after it); it is
+  still in the flow, since taking it out needs a rebuild from the tree.
 - The timing ECO's detailed routing moves most of the wide trunk nets onto
   other layers and can leave a piece of one out. The threshold-swap stage
   puts back the routed trunk wires whose tracks are still free (4 of 11 on
