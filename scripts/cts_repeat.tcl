@@ -2,7 +2,8 @@
 # Run it twice into two folders on the same tree database and compare the DEF files, to find the step that does
 # not repeat:
 #   BUILD_DIR=DIR BLOCK=mld THREADS=8 FLOW_HOME=... DATABASE=build/mld/cts_tree.odb openroad -exit scripts/cts_repeat.tcl
-# The steps follow flow/lib/cts.tcl from its second reading of the constraints; this session reads them once.
+# The steps follow flow/lib/cts.tcl from its second reading of the constraints, with the optimize_mirroring that the
+# stage had until it was taken out for this finding; this session reads the constraints once.
 source flow/lib/common.tcl
 read_libraries {SS FF}
 read_db $::env(DATABASE)

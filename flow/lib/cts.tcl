@@ -46,7 +46,8 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 
 # Legalize
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: on the same database at the same thread count it does not mirror the same cells
+# (two runs of scripts/cts_repeat.tcl: 39,839 against 39,837), so a rebuild would not repeat the layout.
 check_placement
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports {test_mode scan_en}]

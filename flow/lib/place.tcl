@@ -16,7 +16,8 @@ repair_timing -setup -repair_tns 100
 
 # Legalize
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: on the same database at the same thread count it does not mirror the same cells
+# (two runs of scripts/cts_repeat.tcl: 39,839 against 39,837), so a rebuild would not repeat the layout.
 check_placement
 estimate_parasitics -placement
 
