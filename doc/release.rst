@@ -55,6 +55,16 @@ What is open
   rebuilt Liberty and SDC views differ from the committed ones by more than
   the 1% that ``rebuilt`` allows in some entries. The committed views belong
   to the release layout.
+* Since the release, the flow no longer mirrors cells in the placement and
+  clock tree stages, and two builds then gave equal databases up to the
+  clock tree. Its detailed routing still varies between builds, and the
+  layout that it built from an empty build folder (run ``signoff-10``,
+  commit 472b16f) failed sign-off on two M6 spacing violations beside wide
+  trunk wires, which the timing ECO's router left and did not count. That
+  layout is not released; the release's views stay in ``views/``, and both
+  items stand in ``signoff/pending``. The flow at a later commit therefore
+  does not rebuild release 1.1: its layout and GDS are those of run
+  ``signoff-8``.
 * The hold margin is +4.9 ps at FF, and the timing ECO's routing moves most of
   the wide trunk nets; see the README's open items.
 

@@ -228,6 +228,16 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 0
      - 137,394
      - 47,911 die
+   * - ``signoff-10``
+     - 472b16f, no mirroring, empty build folder
+     - ``make views``, then ``make signoff``: SIGNOFF FAIL, 2 M6 spacing violations
+     - +4.2
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 2 (routing)
+     - 137,382
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
@@ -239,7 +249,7 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `signoff-5 <signoff-5.rst>`_, `cts-5 and route-5 <route-5.rst>`_,
 `mutants-2 <mutants-2.rst>`_, `signoff-6 <signoff-6.rst>`_,
 `signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_,
-`signoff-9 <signoff-9.rst>`_.
+`signoff-9 <signoff-9.rst>`_, `signoff-10 and the routing repeat tests <signoff-10.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the

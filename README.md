@@ -9,10 +9,15 @@ die abuts four instances in a column.
 
 This is release 1.1 of the macro. Its layout was built by commit 04a036a's
 flow and judged in run `signoff-8`, which gave **SIGNOFF PASS** with 29
-checks passed, and the project's own checks pass on the same layout. A
-rebuild from an empty build folder (run `signoff-9`) signs off on every check
-but `rebuilt`: the clock tree stage does not repeat exactly, so its layout
-and views differ a little from the committed ones (see the open items).
+checks passed, and the project's own checks pass on the same layout; the
+committed views are that layout's. The flow has changed since: the
+placement and clock tree stages no longer mirror cells, and now repeat byte
+for byte. The layout that this flow built from an empty build folder (run
+`signoff-10`, commit 472b16f) is **not signed off**: sign-off failed on two
+M6 spacing violations that the timing ECO's router left beside wide trunk
+wires, and its detailed routing does not repeat between builds, so
+`rebuilt` fails against any views committed from another build. Both stand
+in `signoff/pending` (see the open items).
 
 ![Layout of mld](runs/route-5.png)
 
@@ -47,7 +52,8 @@ layout of run `signoff-8` (commit 04a036a) unless the row names another run.
 | Inside part of `n_` and `s_` paths | at most 630 ps | 275.7 ps at `n_awready` | `signoff-8` layout, `scripts/port_inside.tcl` |
 | North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `signoff-8` layout, `scripts/check_pin_match.tcl` |
 | Liberty against the macro | within 3% or 10 ps | 1,752 of 1,752 arcs at each of SS, TT and FF | `signoff-8` views, `scripts/liberty_check.tcl` |
-| Committed views equal the rebuilt ones | `rebuilt` passes | 7 of 7 on the release build; 2 of 7 on a rebuild from an empty folder | `signoff-8`; `signoff-9` |
+| Committed views equal the rebuilt ones | `rebuilt` passes | 7 of 7 on the release build; 2 of 7 on a rebuild from an empty folder (`signoff-9`); no rebuild of the current flow was compared with views from another build, since its detailed routing varies (`signoff-10`) | `signoff-8`; `signoff-9`; `signoff-10`, 472b16f |
+| Layout from an empty build folder, current flow | SIGNOFF PASS | SIGNOFF FAIL: 2 M6 spacing violations at trunk wires (`routing`); every other check and every project check passes (setup +4.2 ps, hold +4.1 ps at FF) | `signoff-10`, 472b16f |
 | Column of four | no miss on the links | setup +1,339.8 ps, hold +196.8 ps at SS, hold +76.1 ps at FF | `signoff-8` views, `scripts/column_check.tcl` |
 | Scan | 16 chains, one clock each, within 10% | 15 x 1,142 on `clk`, 1 x 351 on `cfg_clk`; shift passes on every chain of the final netlist | `signoff-8` layout, `scripts/scan_shift.tcl` |
 | Control outputs after reset | none unknown | none on RTL and synthesized netlist | `scripts/reset_xcheck.tcl` |
@@ -82,8 +88,10 @@ final netlist, four-state reset, clock insertion and skew, the inside part of
 the port paths, pin match on the layout and the views, floorplan, SLVT share
 and routing layers, the Liberty models against the macro's own timing, and a
 column of four instances). It takes about four hours with 8 threads. A
-rebuild does not repeat the release layout exactly (run `signoff-9`), so its
-`rebuilt` check fails on the committed views. Each
+rebuild does not repeat the release layout (runs `signoff-9` and
+`signoff-10`): detailed routing varies between builds, so its `rebuilt`
+check fails on the committed views, and the current flow's layout also
+fails `routing` (run `signoff-10`). Each
 stage reruns only when the content of its inputs or the thread count changes,
 so keep `THREADS` the same for every `make` call on one build folder.
 
@@ -120,18 +128,28 @@ fails on any other die, and the locked limits hold it as a goal.
 
 ## Open items and known weaknesses
 
-The block is signed off on the layout of run `signoff-8`, and
-`signoff/pending` is empty. What remains:
+The block is signed off on the layout of run `signoff-8` (release 1.1,
+flow of commit 04a036a). The flow of the current commit is not signed off,
+and `signoff/pending` lists its two failing items. What remains:
 
-- A rebuild from an empty build folder does not give the same layout. In the
-  clock tree stage four cells came out mirrored differently from the same
-  placed database at the same thread count (the tree itself was equal byte
-  for byte), and routing and the ECO then differ. The rebuild (run
-  `signoff-9`) passes every check but `rebuilt`, whose Liberty and SDC views
-  differ from the committed ones by more than 1% in some entries. The step
-  that does not repeat is the stage's `optimize_mirroring` (two runs of
-  `scripts/cts_repeat.tcl` on the same tree differ only after it); it is
-  still in the flow, since taking it out needs a rebuild from the tree.
+- A rebuild from an empty build folder does not give the same layout. The
+  first cause, `optimize_mirroring` in the clock tree stage (run
+  `signoff-9`, `scripts/cts_repeat.tcl`), is gone: without it two builds gave
+  equal placed and clock tree databases, byte for byte (run `signoff-10`).
+  Detailed routing still varies between builds (28,444 against 28,451
+  violations after its first pass) when it runs in the routing stage's
+  session after global routing and the repairs; four runs of it in sessions
+  of their own, from either build's saved global route, gave one and the
+  same DEF. Detailed routing in a stage of its own, for the routing and the
+  ECO stages, is the next step. The SDC views then also need a reference
+  register that does not change with a few picoseconds of clock arrival:
+  they name the register at the mean arrival, which any change of the
+  layout moves.
+- On the current flow's layout (run `signoff-10`) the ECO's router left two
+  M6 spacing violations, 0.032 µm between a wide trunk wire and a signal
+  jog (`cfg_clk_north_2_out` with `net9136`, `clk_column_2_out` with
+  `net5920`), and counted none; the kit's rule deck found no marker there.
+  Keeping the trunk wires fixed through the ECO's routing is the next step.
 - The timing ECO's detailed routing moves most of the wide trunk nets onto
   other layers and can leave a piece of one out. The threshold-swap stage
   puts back the routed trunk wires whose tracks are still free (4 of 11 on
@@ -162,3 +180,6 @@ The block is signed off on the layout of run `signoff-8`, and
 - The flow sessions before the tree leave `scan_en` free so that repair sees
   the shift paths, which times them at the core period as well.
 - `signoff run signoff/mld.toml --release` was not run.
+- The sign-off runs in a clone (`signoff-9`, `signoff-10`) had no locked
+  limits to compare (`lock` not applicable there); run `signoff-8`, in the
+  project folder, compared them.
