@@ -115,10 +115,13 @@ since another net lay within the spacing of their routed wires, and it did not
 touch ``net9136`` or ``net5920``. The wide trunk wire of
 ``cfg_clk_north_2_out`` on M6 runs at y = 147.088 µm with a width of 0.16 µm
 (lower edge 147.008 µm), and ``net9136`` has a 0.576 µm M6 jog at
-y = 146.960 µm at the default width (upper edge 146.976 µm): 0.032 µm apart.
-The ECO's router reported 0 violations on this database. The kit's rule deck
-found no marker there (``drc`` passed); the violation is against the LEF's
-spacing, which the routing check applies.
+y = 146.960 µm at the default width (upper edge 146.976 µm): 0.032 µm apart,
+where the technology LEF's spacing table for M6 asks 0.072 µm beside a wire
+wider than 0.033 µm (0.032 µm between default wires). The ECO's router
+reported 0 violations on this database. The kit's rule deck found no marker
+there (``drc`` passed); the violation is against the LEF's spacing table,
+which the routing check applies. Why the router did not count it was not
+found in this run.
 
 Every other check passed. The project's checks, run by the same
 ``make signoff``, all passed on build A's layout:
