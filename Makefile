@@ -15,7 +15,7 @@ export TMPDIR ?= /tmp
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model cases-check bench synth floorplan global-place scan place cts route eco eco-vt final gds ci ci-place \
+.PHONY: all model cases-check bench synth floorplan global-place scan place cts route-global route eco-global eco eco-vt final gds ci ci-place \
   ci-bench ci-early check-pins scan-check-final check-floorplan scan-check reset-check clock-check clock-check-final picture \
   bumps bumps-check port-inside-final check-final signoff project-checks clean FORCE
 
@@ -70,8 +70,10 @@ GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.odb $(LIB) flow/lib/global_place.tcl c
 SCAN_INPUTS := $(BUILD)/global_place.odb $(LIB) flow/lib/scan.tcl flow/lib/scan_stitch.tcl
 PLACE_INPUTS := $(BUILD)/scan.odb $(LIB) flow/lib/place.tcl constraints/$(BLOCK)_func.sdc
 CTS_INPUTS := $(BUILD)/place.odb $(LIB) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl constraints/$(BLOCK)_func.sdc
-ROUTE_INPUTS := $(BUILD)/cts.odb $(LIB) flow/lib/route.tcl constraints/$(BLOCK)_func.sdc
-ECO_INPUTS := $(BUILD)/route.odb $(LIB) flow/lib/eco.tcl constraints/$(BLOCK)_func.sdc
+ROUTE_GLOBAL_INPUTS := $(BUILD)/cts.odb $(LIB) flow/lib/route_global.tcl constraints/$(BLOCK)_func.sdc
+ROUTE_INPUTS := $(BUILD)/route_global.odb $(LIB) flow/lib/route.tcl constraints/$(BLOCK)_func.sdc
+ECO_GLOBAL_INPUTS := $(BUILD)/route.odb $(LIB) flow/lib/eco.tcl constraints/$(BLOCK)_func.sdc
+ECO_INPUTS := $(BUILD)/eco_global.odb $(LIB) flow/lib/eco_route.tcl constraints/$(BLOCK)_func.sdc
 ECO_VT_INPUTS := $(BUILD)/eco.odb $(BUILD)/route.odb $(LIB) flow/lib/eco_vt.tcl flow/lib/clock_gaps.tcl scripts/trunk_wires.py \
   constraints/$(BLOCK)_func.sdc
 FINAL_INPUTS := $(BUILD)/eco_vt.odb $(LIB) flow/lib/final.tcl constraints/$(BLOCK)_func.sdc
@@ -141,23 +143,41 @@ $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -log $(LOGS)/cts.log flow/lib/cts.tcl
 
-# Global and detailed routing
+# Global routing and repair
+route-global: $(BUILD)/route_global.odb
+
+$(BUILD)/route_global.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$@,$(ROUTE_GLOBAL_INPUTS))
+
+$(BUILD)/route_global.odb: $(BUILD)/route_global.stamp
+	$(OPENROAD) -log $(LOGS)/route_global.log flow/lib/route_global.tcl
+
+# Detailed routing, in a session of its own
 route: $(BUILD)/route.odb
 
-$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+$(BUILD)/route.stamp: $(BUILD)/route_global.odb FORCE
 	$(call stamp,$@,$(ROUTE_INPUTS))
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(LOGS)/route.log flow/lib/route.tcl
 
-# Timing ECO on the routed database
+# Timing ECO on the routed database: repairs and global route
+eco-global: $(BUILD)/eco_global.odb
+
+$(BUILD)/eco_global.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$@,$(ECO_GLOBAL_INPUTS))
+
+$(BUILD)/eco_global.odb: $(BUILD)/eco_global.stamp
+	$(OPENROAD) -log $(LOGS)/eco_global.log flow/lib/eco.tcl
+
+# Timing ECO: detailed routing, in a session of its own
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+$(BUILD)/eco.stamp: $(BUILD)/eco_global.odb FORCE
 	$(call stamp,$@,$(ECO_INPUTS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(OPENROAD) -log $(LOGS)/eco.log flow/lib/eco.tcl
+	$(OPENROAD) -log $(LOGS)/eco.log flow/lib/eco_route.tcl
 
 # Threshold swap on the repaired database
 eco-vt: $(BUILD)/eco_vt.odb

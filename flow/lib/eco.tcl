@@ -292,13 +292,21 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # pin of an unchanged flop whose net was rerouted beside new cells (run eco-2). Every data net is routed
 # again along its kept or new guides instead. A clock net whose cells are all unchanged keeps its wires,
 # since the full reroute lengthened leaf wires to 62.4 ps of clock slew at TT (run signoff-3).
+# The clock trunks' wide wires are cleared too and routed again along their kept guides, as in the routing stage.
+# Kept, the router still moved them, and two of the moved wires stood 0.032 um from a signal jog on M6 where the
+# technology LEF's spacing table asks 0.072 um beside a wire wider than 0.033 um (run signoff-10); its own count
+# was 0. The threshold-swap stage puts back each trunk wire of the routing stage that still fits.
 set cleared 0
 set kept_clocks 0
+set cleared_trunks 0
 foreach net [$db_block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[$net getSigType] eq "CLOCK"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    incr cleared_trunks
+  } elseif {[$net getSigType] eq "CLOCK"} {
     set changed 0
     foreach iterm [$net getITerms] {
       if {![unchanged [$iterm getInst]]} {
@@ -315,34 +323,13 @@ foreach net [$db_block getNets] {
   incr cleared
 }
 puts "eco: wires of $cleared nets cleared, $kept_clocks clock nets kept"
-
-# Route every net
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-
-# Repair antennas, as after the first detailed route
-for {set pass 0} {$pass < 3} {incr pass} {
-  set violations [check_antennas -report_file $report_dir/antenna_eco.txt]
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas -jumper_only
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-}
-if {[check_antennas] > 0} {
-  fail "antenna violations remain after the ECO"
+puts "eco: $cleared_trunks of them clock trunks"
+if {$cleared_trunks == 0} {
+  fail "no clock trunk net found"
 }
 
-# Save the repaired database before extraction, which drops the router's patches (see the routing stage)
-puts "eco: [detailed_route_num_drvs] router violations"
-finish_stage eco $build_dir/eco.odb
+# Save the database for the ECO's routing stage
+# The detailed router runs in a session of its own, as after global routing.
+write_db $build_dir/eco_global.odb
 
-# Time the repaired design
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
-report_slack "eco after"
-report_checks -scenes SS -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/eco_paths.txt
-report_checks -scenes FF -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/eco_hold_paths.txt
+
