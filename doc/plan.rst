@@ -651,7 +651,9 @@ pads every unit to a target fixed at its first round, so that the later
 rounds don't chase a moving latest arrival. The timing ECO then reads the
 extracted arrivals and takes balance buffers out of the units that clock
 later than 325 ps at SS, one buffer for every 19 ps over, and keeps the
-wires of every clock net that it doesn't change through its full routing.
+wires of every leaf clock net that it doesn't change through its full
+routing. It clears the trunk nets' wires with the rest and routes them again
+along their kept guides (see below).
 
 The trunk's wires are 0.16 µm wide on M6 and M7, with 0.072 µm of spacing.
 The extraction shows no gain from the width: the SPEF gives the 74.7 µm wide
@@ -668,7 +670,20 @@ them ``clk_root_out`` from 106 µm of wide M6 to 103 µm of M2, and the trunk
 to the taps took 23 ps more (run ``signoff-7``). The threshold-swap stage
 therefore puts back the routed wire of each such net whose old track no wire
 of the ECO now crowds (4 of the 11, ``clk_root_out`` among them), and extracts
-the result again.
+the result again. Kept through the ECO's routing, two moved trunk wires stood
+0.032 µm from a signal jog on M6, where the technology LEF's spacing table
+asks 0.072 µm beside a wire wider than 0.033 µm, and the router counted none
+(run ``signoff-10``). Since commit f5986bf the ECO clears the trunk wires and
+its router routes them again with their rule, as the routing stage does; the
+routing check then found no spacing violation, and 1 of the changed trunk
+wires fitted back (run ``route-6``).
+
+Detailed routing runs in a session of its own, for the routing stage and for
+the ECO, reading the global route that the stage before saved
+(``route_global.odb``, ``eco_global.odb``). In the same session as global
+routing and the repairs it gave two builds different wires from equal global
+routes; in a session of its own two builds gave equal databases (runs
+``signoff-10``, ``route-6``).
 
 Insertion at every register and macro clock pin is at most 350 ps, and skew
 at most 80 ps, for both clocks at SS and FF. A project script measures both
