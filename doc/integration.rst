@@ -95,20 +95,21 @@ instance's registers to its neighbour's.
 =======  ======  ===================  ========
 Clock    Corner  Earliest to latest   Mean
 =======  ======  ===================  ========
-clk      SS      301.8 to 342.2 ps    321.5 ps
-clk      TT      237.6 to 268.7 ps    254.8 ps
-clk      FF      202.6 to 233.0 ps    219.9 ps
-cfg_clk  SS      288.6 to 323.1 ps    318.6 ps
-cfg_clk  TT      221.7 to 253.4 ps    246.6 ps
-cfg_clk  FF      185.5 to 215.6 ps    206.8 ps
+clk      SS      298.0 to 337.5 ps    318.0 ps
+clk      TT      234.4 to 264.3 ps    251.2 ps
+clk      FF      199.6 to 228.7 ps    216.3 ps
+cfg_clk  SS      310.9 to 322.5 ps    317.9 ps
+cfg_clk  TT      236.3 to 252.3 ps    245.7 ps
+cfg_clk  FF      193.3 to 214.5 ps    205.8 ps
 =======  ======  ===================  ========
 
-These figures are from the released layout (run ``signoff-8``), with its own
+These figures are from the released layout (run ``signoff-12``), with its own
 extraction, measured by ``scripts/clock_check.tcl`` in the functional mode
 as late arrivals, with the 5% late derate. They lie above the mean arrivals
-that sign-off reports, which are midway between early and late: 297.7 ps
-for ``clk`` and 296.9 ps for ``cfg_clk`` at SS, 204.6 and 193.6 ps at FF. Every register and SRAM clock pin is within the 350 ps
-that the requirements set, and the skew is at most 40.4 ps.
+that sign-off reports, which are midway between early and late: 294.6 ps
+for ``clk`` and 296.3 ps for ``cfg_clk`` at SS, 201.2 and 192.6 ps at FF.
+Every register and SRAM clock pin is within the 350 ps that the
+requirements set, and the skew is at most 39.4 ps.
 
 Resets
 ------
@@ -148,9 +149,9 @@ VDD   13.887, 32.270            50 µm              5 × 3
 VSS   38.887, 57.270            50 µm              5 × 3
 ====  ========================  =================  =====
 
-On the testbench workload at TT (run ``signoff-8``), the macro draws
+On the testbench workload at TT (run ``signoff-12``), the macro draws
 101.2 mW, of which 10.4 mW is in the clock network and 1.1 mW is leakage. The
-static drop is 1.51% on VDD (10.6 mV) and 1.28% on VSS (8.95 mV). The macro
+static drop is 1.51% on VDD (10.6 mV) and 1.32% on VSS (9.21 mV). The macro
 is allowed 2% per rail, which is its own share of the supply budget, so the
 drop of your grid and package up to these feed points adds to it.
 
@@ -172,8 +173,8 @@ On the ``n_`` and ``s_`` ports your side is the neighbouring instance. The
 macro keeps the inside part of every ``n_`` and ``s_`` path within 630 ps of
 the mean arrival, so an abutted pair needs at most 2 × 630 + 27 = 1,287 ps of
 the 1,808.45 ps period. ``scripts/port_inside.tcl`` measures the inside part
-on the layout, and it read at most 275.7 ps (``n_awready``, on the layout
-of run ``signoff-8``).
+on the layout, and it read at most 277.7 ps (``n_awready``, on the layout
+of run ``signoff-12``).
 
 ``make column-check`` times the column itself from the views. It writes a
 netlist of four instances ``u0`` to ``u3``, in which each instance's ``s_``
@@ -189,17 +190,17 @@ the setup and hold values, which hold the capturing instance's insertion at
 nominal.
 
 On the views of the released layout the column closes with wide margins
-(run ``signoff-8``):
+(run ``signoff-12``):
 
 ==========  ===========  ==========  ===========  ==========
 Direction   Setup at SS  Hold at SS  Setup at FF  Hold at FF
 ==========  ===========  ==========  ===========  ==========
-Southward   +1,369.4 ps  +196.8 ps   +1,553.0 ps  +76.1 ps
-Northward   +1,339.8 ps  +209.0 ps   +1,531.8 ps  +109.1 ps
-Interrupt   +1,342.8 ps  +329.8 ps   +1,548.2 ps  +164.7 ps
+Southward   +1,358.9 ps  +197.6 ps   +1,552.8 ps  +76.7 ps
+Northward   +1,361.9 ps  +208.3 ps   +1,538.1 ps  +107.8 ps
+Interrupt   +1,311.7 ps  +358.2 ps   +1,519.4 ps  +191.0 ps
 ==========  ===========  ==========  ===========  ==========
 
-The worst link takes 441.6 ps at SS from the edge at its clock pin to the
+The worst link takes 469.8 ps at SS from the edge at its clock pin to the
 setup of the neighbour. The run assumes that all four instances see the same
 clock edge, so any ``cfg_clk`` skew along the column comes out of these
 slacks. The setup and hold values of the models hold the capturing

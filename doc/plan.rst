@@ -545,9 +545,9 @@ strip to the east edge and wrap around the SRAMs into the southwest corner
 (picture of run ``route-4``). The clock tree allows for this with its six taps
 and split clock gates, described below.
 
-This placement stands. Setup and hold close on it after routing (+4.0 ps and
-+4.9 ps in run ``signoff-8``), global routing has no overflow, and the clock
-insertion closed in the tree and the ECO (``clk`` at most 342.2 ps at SS on
+This placement stands. Setup and hold close on it after routing (+5.7 ps and
++1.1 ps in run ``signoff-12``), global routing has no overflow, and the clock
+insertion closed in the tree and the ECO (``clk`` at most 337.5 ps at SS on
 the same layout), since the trunk and the gates' own trees set the latest
 arrival, neither of which depends on where the units lie. Placement was
 therefore not reopened. Fences would rerun placement, the tree, routing and
@@ -759,32 +759,32 @@ and 27 ps of uncertainty.
      - 15 chains of 1,142 flops on ``clk``, one of 351 on ``cfg_clk``
      - ``place-2``
    * - Clock insertion at SS, routed
-     - ``clk`` 301.8 to 342.2 ps, ``cfg_clk`` 288.6 to 323.1 ps
-     - ``signoff-8``
+     - ``clk`` 298.0 to 337.5 ps, ``cfg_clk`` 310.9 to 322.5 ps
+     - ``signoff-12``
    * - Clock skew at SS, routed
-     - 40.4 ps (``clk``), 34.5 ps (``cfg_clk``)
-     - ``signoff-8``
+     - 39.4 ps (``clk``), 11.6 ps (``cfg_clk``)
+     - ``signoff-12``
    * - Clock insertion at FF, routed
-     - ``clk`` 202.6 to 233.0 ps, ``cfg_clk`` 185.5 to 215.6 ps
-     - ``signoff-8``
+     - ``clk`` 199.6 to 228.7 ps, ``cfg_clk`` 193.3 to 214.5 ps
+     - ``signoff-12``
    * - Clock slew at TT
-     - at most 53.3 ps
-     - ``signoff-8``
+     - at most 51.9 ps
+     - ``signoff-12``
    * - Inside part of the ``n_`` and ``s_`` paths
-     - at most 275.7 ps (``n_awready``)
-     - ``signoff-8``
+     - at most 277.7 ps (``n_awready``)
+     - ``signoff-12``
    * - Setup and hold after the timing ECO and the threshold swap
-     - +4.0 ps at SS and +4.9 ps at FF, no router violation
-     - ``signoff-8``
+     - +5.7 ps at SS and +1.1 ps at FF, no router violation
+     - ``signoff-12``
    * - Static IR drop at TT
-     - 1.51% (VDD) and 1.28% (VSS)
-     - ``signoff-8``
-   * - Sign-off
-     - SIGNOFF PASS, 29 checks pass
-     - ``signoff-8``
+     - 1.51% (VDD) and 1.32% (VSS)
+     - ``signoff-12``
+   * - Sign-off, from an empty build folder
+     - SIGNOFF PASS, 28 checks pass (``lock`` not applicable in a clone)
+     - ``signoff-12``
    * - Liberty models against the netlist
      - 1,752 of 1,752 arcs within 3% or 10 ps at SS, TT and FF
-     - ``signoff-8``
+     - ``signoff-12``
    * - Column of four, worst link slack
-     - setup +1,339.8 ps and hold +196.8 ps at SS, hold +76.1 ps at FF
-     - ``signoff-8``
+     - setup +1,311.7 ps and hold +197.6 ps at SS, hold +76.7 ps at FF
+     - ``signoff-12``

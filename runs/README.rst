@@ -238,6 +238,36 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 2 (routing)
      - 137,382
      - 47,911 die
+   * - ``route-6``
+     - f5986bf, detailed routing in sessions of its own
+     - views, from detailed routing on (placement and tree of ``signoff-10``); routing check only: 0 violations
+     - +5.7
+     - 0
+     - +1.5 (FF, estimate)
+     - 0
+     - 0
+     - 137,399
+     - 47,911 die
+   * - ``signoff-11``
+     - f5986bf, empty build folder (views of ``route-6`` brought in before sign-off)
+     - ``make signoff``: SIGNOFF PASS, every project check passes
+     - +5.7
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 137,399
+     - 47,911 die
+   * - ``signoff-12``
+     - 1dbbfc7, clean checkout, empty build folder
+     - one ``make signoff``: SIGNOFF PASS, every project check passes
+     - +5.7
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 137,399
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
@@ -249,7 +279,8 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `signoff-5 <signoff-5.rst>`_, `cts-5 and route-5 <route-5.rst>`_,
 `mutants-2 <mutants-2.rst>`_, `signoff-6 <signoff-6.rst>`_,
 `signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_,
-`signoff-9 <signoff-9.rst>`_, `signoff-10 and the routing repeat tests <signoff-10.rst>`_.
+`signoff-9 <signoff-9.rst>`_, `signoff-10 and the routing repeat tests <signoff-10.rst>`_,
+`route-6 <route-6.rst>`_, `signoff-11 and signoff-12 <signoff-12.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the
