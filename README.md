@@ -75,7 +75,7 @@ committed case files equal the generator's output, runs the testbench with
 coverage and mutants under the sign-off command, and takes the design through
 global placement and scan stitching with the floorplan, pin-match, bump and
 constraint checks and the sign-off command's early run. On a clean checkout it
-took 11 minutes on this machine's 15 cores (commit 04a036a).
+took 10 minutes on this machine's 15 cores (commit 859a257).
 
 `make signoff` rebuilds the level from a clean checkout to the GDS in
 `build/mld/final/`, builds the hand-off views, runs `signoff run
