@@ -53,7 +53,10 @@ What was run
 * ``make formal``: the proofs behind the three surviving mutants (run
   ``mutants-2``), not run again for this release, since the RTL is unchanged.
 
-``signoff run signoff/mld.toml --release`` was not run.
+``signoff run signoff/mld.toml --release`` was run on this layout after the
+release (run ``release-1.2``). Every check but ``lock`` passed under the
+release bars (29 passed). ``lock`` failed only because the locked limits had
+by then gained the logic power goal of the next release.
 
 What is open
 ------------

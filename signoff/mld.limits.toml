@@ -73,3 +73,10 @@ max = 4018
 [[goal]]
 figure = "die_area_um2"
 max = 47911
+
+# Power recovery after release 1.2: the logic's power at TT on the workload, without the SRAMs' own figure,
+# which rests on the kit's typical views and the per-macro figures above (66.9 mW in release 1.2)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 57.0

@@ -83,8 +83,10 @@ signoff/mld.toml` on it, and then the project's own checks (scan shift on the
 final netlist, four-state reset, clock insertion and skew, the inside part of
 the port paths, pin match on the layout and the views, floorplan, SLVT share
 and routing layers, the Liberty models against the macro's own timing, and a
-column of four instances). From an empty build folder it took 3 h 4 min
-with 8 threads (run `signoff-12`, while another build shared the machine).
+column of four instances). One run from an empty build folder took 3 h 4 min
+with 8 threads (run `signoff-12`) while a second build of the same commit
+shared the machine's 15 cores. The time follows the machine's load, so
+allow 3 to 4 hours.
 Two builds of one commit give equal databases, stage by stage, and equal
 views (runs `route-6`, `signoff-11` and `signoff-12`); detailed routing runs
 in a session of its own for that reason. Each stage reruns only when the
@@ -163,7 +165,10 @@ and `signoff/pending` is empty. What remains:
   gives why this placement stands.
 - The flow sessions before the tree leave `scan_en` free so that repair sees
   the shift paths, which times them at the core period as well.
-- `signoff run signoff/mld.toml --release` was not run.
+- The release bars (`signoff run signoff/mld.toml --release`) were applied
+  to this layout after the release (run `release-1.2`): 29 checks passed,
+  and `lock` failed only because the locked limits had gained the logic
+  power goal of the next release by then.
 - The sign-off runs in a clone (`signoff-9` to `signoff-12`) had no locked
   limits to compare (`lock` not applicable there); run `signoff-8`, in the
   project folder, compared them, and `signoff lock` compares the project's
