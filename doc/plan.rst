@@ -464,9 +464,37 @@ only and that domain has just 351 flops.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mld_clock_gate`` in synthesis,
 sized up and split at the clock tree, with the test enable tied to
-``test_mode``. There is one gate for each lane, one for the QR pipeline, one
-for the broadcast registers and one for the output FIFO storage. Each enable
-is the valid bit of its pipeline and covers every register edge that matters.
+``test_mode``. Every gate is driven by the clock directly, so there is one
+level of gating. Each enable is the valid bit of the registers behind it and
+covers every register edge that matters:
+
+* The QR has one gate for each stage. A stage loads only in a cycle that
+  brings it a slot, and the valid bits themselves run on the free clock. A
+  tone takes two slots on successive cycles, and the QR reads a half of the
+  tone buffer at a tone every two cycles, so on the workload each stage
+  loads in about 65% of the cycles.
+* The step 3 words wait for step 4 in a ring of 17 entries instead of a
+  17-stage shift register. A one-hot select steps through the entries every
+  cycle, a slot is written into the selected entry, and it is read from the
+  same entry 17 cycles later, before that entry is written again. Each
+  entry has its own gate, so an entry is clocked once for each slot that it
+  keeps. The QR has 70 gates in all.
+* Each lane has one gate for its slot flags and output register, open while
+  a tone's slots are in the lane, and one for each of its four datapath
+  stages. Stages 1 to 3 stay closed for a slot without a candidate point,
+  and stage 4 also for a point outside the radius. Such a slot's metrics
+  are 1,048,575 whatever those stages hold, so the lane's outputs are
+  unchanged.
+* In stages 3 and 4 of each lane, the residuals and squares of the counter
+  levels of bits 1, 2 and 3 of each dimension have a gate each, which stays
+  closed when the bit lies above the serving order. The metrics of those
+  bits then come from stale squares, and the LLR unit drops them.
+* The broadcast registers, the minimum trees, the LLR unit, the output FIFO,
+  the tone input and both buffers each gate their own registers.
+
+On the workload, 22% of the lanes' slots have no point and 8% are pruned,
+and a third of the tones (64-QAM serving) leave bit 3 unused and another
+third (16-QAM) bits 2 and 3 (run ``power-1``).
 
 Floorplan
 ---------
@@ -722,6 +750,11 @@ has 17,866 µm² of cells and 7,022 µm² of SRAM, so at 53% and 4:3 the core is
 250.614 × 187.380 µm and the die 252.774 × 189.540 µm (47,911 µm²). This die is
 the outline from now on, and the floorplan check fails on any other. A later
 RTL change needs a reason from a report, a review or a failing test.
+
+After release 1.2 the QR and the lanes got their per-stage clock gates, for
+the logic power goal, with the power table of run ``power-1`` as the reason.
+The floorplan script keeps the frozen core of 4,641 sites by 694 rows
+whatever the area of a later netlist.
 
 Measured results
 ----------------

@@ -316,14 +316,41 @@ module mld_lane #(
   logic [1:0]         smod_1_q;
   logic [4:1]         first_q;
 
-  always_ff @(posedge lane_clk) begin
+  // Gate the datapath of empty and pruned slots
+  // Stages 1 to 3 keep their last value for a slot without a candidate point,
+  // and stage 4 also for a point outside the radius. The lane emits the
+  // saturated metric for such a slot whatever they hold. The flags of every
+  // slot load on the lane clock.
+  logic [4:1] data_clk;
+  logic [4:1] data_enable;
+  logic       exists_2_q;
+  logic       live_q;
+
+  assign data_enable[1] = slot_valid & exists;
+  assign data_enable[2] = valid_q[1] & exists_q;
+  assign data_enable[3] = valid_q[2] & exists_2_q;
+  assign data_enable[4] = valid_q[3] & live_q;
+
+  for (genvar stage = 1; stage < 5; stage++) begin : g_data_gate
+    mld_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (data_enable[stage]),
+      .test_enable(test_mode),
+      .gated_clk  (data_clk[stage])
+    );
+  end
+
+  always_ff @(posedge data_clk[1]) begin
     interferer_re_q <= clip(22'(interferer_re));
     interferer_im_q <= clip(22'(interferer_im));
     serving_re_q <= serving_re;
     serving_im_q <= serving_im;
+    smod_1_q <= smod;
+  end
+
+  always_ff @(posedge lane_clk) begin
     keep_q <= keep;
     exists_q <= exists;
-    smod_1_q <= smod;
   end
 
   // Sum the interferer partial metric into a sum row and a carry row. The
@@ -387,18 +414,20 @@ module mld_lane #(
   logic [2:0]         level_re_q;
   logic [2:0]         level_im_q;
   logic               keep_2_q;
-  logic               exists_2_q;
   logic [1:0]         smod_2_q;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge data_clk[2]) begin
     partial_q <= partial;
     serving_re_2_q <= serving_re_q;
     serving_im_2_q <= serving_im_q;
     level_re_q <= level_re;
     level_im_q <= level_im;
+    smod_2_q <= smod_1_q;
+  end
+
+  always_ff @(posedge lane_clk) begin
     keep_2_q <= keep_q;
     exists_2_q <= exists_q;
-    smod_2_q <= smod_1_q;
   end
 
   // Test the radius on the two rows. With the radius inverted in 22 bits,
@@ -471,36 +500,78 @@ module mld_lane #(
     end
   end
 
-  // register stage 3
+  // Register stage 3
+  // The residuals to the counter levels of bits 1 to 3 have a gate each, which
+  // stays closed when the bit lies above the serving order. The metrics of
+  // such a bit then come from stale squares, and the LLR unit drops them.
   logic [19:0] partial_3_q;
-  logic        live_q;
   logic [54:0] clip_re_q;
   logic [54:0] clip_im_q;
   logic [7:0]  best_bits_q;
+  logic [1:0]  smod_3_q;
+
+  always_ff @(posedge data_clk[3]) begin
+    partial_3_q <= partial_sat;
+    clip_re_q[21:0] <= clip_re[21:0];
+    clip_im_q[21:0] <= clip_im[21:0];
+    best_bits_q <= best_bits;
+    smod_3_q <= smod_2_q;
+  end
+
+  for (genvar k = 2; k < 5; k++) begin : g_counter_residual
+    logic residual_clk;
+
+    mld_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (data_enable[3] & (smod_2_q >= 2'(k - 1))),
+      .test_enable(test_mode),
+      .gated_clk  (residual_clk)
+    );
+
+    always_ff @(posedge residual_clk) begin
+      clip_re_q[11*k +: 11] <= clip_re[11*k +: 11];
+      clip_im_q[11*k +: 11] <= clip_im[11*k +: 11];
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
-    partial_3_q <= partial_sat;
     live_q <= live;
-    clip_re_q <= clip_re;
-    clip_im_q <= clip_im;
-    best_bits_q <= best_bits;
   end
 
   // square the residuals into stage 4
-  logic [19:0] partial_4_q;
-  logic        live_4_q;
-  logic [19:0] square_re_q [5];
-  logic [19:0] square_im_q [5];
-  logic [7:0]  best_bits_4_q;
+  logic [19:0]      partial_4_q;
+  logic             live_4_q;
+  logic [4:0][19:0] square_re_q;
+  logic [4:0][19:0] square_im_q;
+  logic [7:0]       best_bits_4_q;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge data_clk[4]) begin
     partial_4_q <= partial_3_q;
-    live_4_q <= live_q;
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 2; k++) begin
       square_re_q[k] <= square(clip_re_q[11*k +: 11]);
       square_im_q[k] <= square(clip_im_q[11*k +: 11]);
     end
     best_bits_4_q <= best_bits_q;
+  end
+
+  for (genvar k = 2; k < 5; k++) begin : g_counter_square
+    logic square_clk;
+
+    mld_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (data_enable[4] & (smod_3_q >= 2'(k - 1))),
+      .test_enable(test_mode),
+      .gated_clk  (square_clk)
+    );
+
+    always_ff @(posedge square_clk) begin
+      square_re_q[k] <= square(clip_re_q[11*k +: 11]);
+      square_im_q[k] <= square(clip_im_q[11*k +: 11]);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    live_4_q <= live_q;
   end
 
   // add the metrics of the point and of each counter-hypothesis

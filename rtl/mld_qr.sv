@@ -201,16 +201,9 @@ module mld_qr #(
     end
   endfunction
 
-  // gate the pipeline clock
-  logic qr_clk;
-  logic active;
-
-  mld_clock_gate u_gate (
-    .clk        (clk),
-    .enable     (active),
-    .test_enable(test_mode),
-    .gated_clk  (qr_clk)
-  );
+  // Each stage has its own clock gate, opened by the valid bit of the slot
+  // that enters it. At the full rate every third cycle carries no slot, and
+  // the stages then keep their last slot instead of loading an empty one.
 
   // fold each antenna into the right half plane
   logic [101:0] antenna [2];
@@ -239,8 +232,16 @@ module mld_qr #(
   logic [SIDE_W-1:0] p0_side_q;
   logic              p0_valid;
   logic              p0_second;
+  logic              p0_clk;
 
-  always_ff @(posedge qr_clk) begin
+  mld_clock_gate u_p0_gate (
+    .clk        (clk),
+    .enable     (in_valid | hold_valid),
+    .test_enable(test_mode),
+    .gated_clk  (p0_clk)
+  );
+
+  always_ff @(posedge p0_clk) begin
     if (in_valid) begin
       hold_q <= antenna[1];
       hold_tag_q <= in_tag[TAG_W-1:TAG_LO];
@@ -262,10 +263,10 @@ module mld_qr #(
 
   // Rotate steps 1 and 2, one antenna a slot. A stage packs six words: the
   // serving entry (x, y), then the interferer and sample pairs that follow it.
-  logic [6*W12-1:0]  s12_q [16];
-  logic [SIDE_W-1:0] s12_side_q [16];
-  logic [15:0]       s12_valid;
-  logic [15:0]       s12_second;
+  logic [15:0][6*W12-1:0]  s12_q;
+  logic [15:0][SIDE_W-1:0] s12_side_q;
+  logic [15:0]             s12_valid;
+  logic [15:0]             s12_second;
 
   for (genvar k = 0; k < 16; k++) begin : g_s12
     logic [6*W12-1:0]      stage_in;
@@ -275,6 +276,7 @@ module mld_qr #(
     logic                  valid_in;
     logic                  second_in;
     logic                  up;
+    logic                  stage_clk;
 
     if (k == 0) begin : g_head
       for (genvar i = 0; i < 6; i++) begin : g_word
@@ -302,7 +304,14 @@ module mld_qr #(
       assign result[W12*(2*p+1) +: W12] = W12'(turn(24'(value[2*p+1]), 24'(value[2*p]), k, up));
     end
 
-    always_ff @(posedge qr_clk) begin
+    mld_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (valid_in),
+      .test_enable(test_mode),
+      .gated_clk  (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       s12_q[k] <= result;
       s12_side_q[k] <= side_in;
       s12_second[k] <= second_in;
@@ -333,9 +342,18 @@ module mld_qr #(
   logic                  t0_first;
   logic                  t0_second;
 
+  logic                  pair_clk;
+
   assign t0_first = s12_valid[15] & s12_second[15];
 
-  always_ff @(posedge qr_clk) begin
+  mld_clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     (s12_valid[15]),
+    .test_enable(test_mode),
+    .gated_clk  (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (!s12_second[15]) begin
       pair_q[0] <= s12_out[0];
       pair_q[1] <= s12_out[2];
@@ -359,10 +377,10 @@ module mld_qr #(
   end
 
   // rotate step 3, serving column and interferer rows first, sample rows second
-  logic [6*W3-1:0]   s3_q [16];
-  logic [SIDE_W-1:0] s3_side_q [16];
-  logic [15:0]       s3_valid;
-  logic [15:0]       s3_second;
+  logic [15:0][6*W3-1:0]   s3_q;
+  logic [15:0][SIDE_W-1:0] s3_side_q;
+  logic [15:0]             s3_valid;
+  logic [15:0]             s3_second;
 
   for (genvar k = 0; k < 16; k++) begin : g_s3
     logic [6*W3-1:0]      stage_in;
@@ -373,6 +391,7 @@ module mld_qr #(
     logic                 second_in;
     logic                 up;
     logic                 held_q;
+    logic                 stage_clk;
 
     if (k == 0) begin : g_head
       assign stage_in[W3*0 +: W3] = W3'(t0_second ? pair_q[3] : pair_q[0]);
@@ -403,7 +422,14 @@ module mld_qr #(
       assign result[W3*(2*p+1) +: W3] = W3'(turn(24'(value[2*p+1]), 24'(value[2*p]), k, up));
     end
 
-    always_ff @(posedge qr_clk) begin
+    mld_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (valid_in),
+      .test_enable(test_mode),
+      .gated_clk  (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       if (!second_in) begin
         held_q <= up;
       end
@@ -437,12 +463,20 @@ module mld_qr #(
   logic                 p4_second;
   logic                 p4_flip;
   logic                 p4_flip_q;
+  logic                 step3_clk;
+
+  mld_clock_gate u_step3_gate (
+    .clk        (clk),
+    .enable     (s3_valid[15]),
+    .test_enable(test_mode),
+    .gated_clk  (step3_clk)
+  );
 
   assign p4_x = W4'(s3_second[15] ? s3_out[1] : s3_out[3]);
   assign p4_y = W4'(s3_second[15] ? s3_out[3] : s3_out[5]);
   assign p4_flip = s3_second[15] ? p4_flip_q : p4_x[W4-1];
 
-  always_ff @(posedge qr_clk) begin
+  always_ff @(posedge step3_clk) begin
     if (!s3_second[15]) begin
       p4_flip_q <= p4_flip;
     end
@@ -460,10 +494,10 @@ module mld_qr #(
   end
 
   // rotate step 4, interferer diagonal first, sample row second
-  logic [2*W4-1:0]   s4_q [16];
-  logic [SIDE_W-1:0] s4_side_q [16];
-  logic [15:0]       s4_valid;
-  logic [15:0]       s4_second;
+  logic [15:0][2*W4-1:0]   s4_q;
+  logic [15:0][SIDE_W-1:0] s4_side_q;
+  logic [15:0]             s4_valid;
+  logic [15:0]             s4_second;
 
   for (genvar k = 0; k < 16; k++) begin : g_s4
     logic [2*W4-1:0]   stage_in;
@@ -473,6 +507,7 @@ module mld_qr #(
     logic              second_in;
     logic              up;
     logic              held_q;
+    logic              stage_clk;
 
     if (k == 0) begin : g_head
       assign stage_in = p4_q;
@@ -490,7 +525,14 @@ module mld_qr #(
     assign result[W4-1:0] = turn(stage_in[W4-1:0], stage_in[2*W4-1:W4], k, !up);
     assign result[2*W4-1:W4] = turn(stage_in[2*W4-1:W4], stage_in[W4-1:0], k, up);
 
-    always_ff @(posedge qr_clk) begin
+    mld_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (valid_in),
+      .test_enable(test_mode),
+      .gated_clk  (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       if (!second_in) begin
         held_q <= up;
       end
@@ -525,7 +567,7 @@ module mld_qr #(
   assign row_sum[1] = scale(24'(s3_second[15] ? s3_out[2] : s3_out[4]), row_constant);
   assign row_sum[2] = scale(24'(s3_out[0]), cs1(s3_smod));
 
-  always_ff @(posedge qr_clk) begin
+  always_ff @(posedge step3_clk) begin
     for (int i = 0; i < 3; i++) begin
       m3_q[i] <= row_sum[i][39:21];
     end
@@ -541,28 +583,51 @@ module mld_qr #(
     end
   end
 
-  // hold the step 3 words until step 4 ends
-  logic [47:0]       delay_q [17];
-  logic [SIDE_W-1:0] delay_side_q [17];
-  logic [16:0]       delay_valid;
-  logic [16:0]       delay_second;
+  // Hold the step 3 words until step 4 ends
+  // The words wait 17 cycles in a ring of 17 entries that one select bit
+  // walks through, a step every cycle. A slot is written into the selected
+  // entry and read from it 17 cycles later, in the cycle before the entry is
+  // written again, so each entry is clocked only for the slot that it keeps
+  // rather than shifted in every cycle.
+  localparam int DELAY = 17;
 
-  always_ff @(posedge qr_clk) begin
-    delay_q[0] <= {clamp(m3_q[2], 1'b1), clamp(m3_q[1], 1'b0), clamp(m3_q[0], 1'b0)};
-    delay_side_q[0] <= m3_side_q;
-    delay_second[0] <= m3_second;
-    for (int j = 1; j < 17; j++) begin
-      delay_q[j] <= delay_q[j-1];
-      delay_side_q[j] <= delay_side_q[j-1];
-      delay_second[j] <= delay_second[j-1];
-    end
-  end
+  logic [DELAY-1:0]             delay_select;
+  logic [DELAY-1:0][47:0]       delay_word;
+  logic [DELAY-1:0][TAG_LO-1:0] delay_tag;
+  logic [47:0]                  delay_out;
+  logic [TAG_LO-1:0]            delay_tag_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      delay_valid <= '0;
+      delay_select <= DELAY'(1);
     end else begin
-      delay_valid <= {delay_valid[15:0], m3_valid};
+      delay_select <= {delay_select[DELAY-2:0], delay_select[DELAY-1]};
+    end
+  end
+
+  for (genvar j = 0; j < DELAY; j++) begin : g_delay
+    logic delay_clk;
+
+    mld_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (m3_valid & delay_select[j]),
+      .test_enable(test_mode),
+      .gated_clk  (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+      delay_word[j] <= {clamp(m3_q[2], 1'b1), clamp(m3_q[1], 1'b0), clamp(m3_q[0], 1'b0)};
+      delay_tag[j] <= m3_side_q[TAG_LO-1:0];
+    end
+  end
+
+  // read the selected entry
+  always_comb begin
+    delay_out = '0;
+    delay_tag_out = '0;
+    for (int j = 0; j < DELAY; j++) begin
+      delay_out = delay_out | (delay_word[j] & {48{delay_select[j]}});
+      delay_tag_out = delay_tag_out | (delay_tag[j] & {TAG_LO{delay_select[j]}});
     end
   end
 
@@ -573,11 +638,20 @@ module mld_qr #(
   logic               m4_valid;
   logic               m4_second;
 
+  logic               step4_clk;
+
   assign s4_imod = s4_side_q[15][TAG_LO + 2 +: 2];
   assign column_sum[0] = scale(s4_q[15][W4-1:0], s4_second[15] ? CZ2 : ci2(s4_imod));
   assign column_sum[1] = scale(s4_q[15][2*W4-1:W4], CZ2);
 
-  always_ff @(posedge qr_clk) begin
+  mld_clock_gate u_step4_gate (
+    .clk        (clk),
+    .enable     (s4_valid[15]),
+    .test_enable(test_mode),
+    .gated_clk  (step4_clk)
+  );
+
+  always_ff @(posedge step4_clk) begin
     m4_q[0] <= column_sum[0][39:21];
     m4_q[1] <= column_sum[1][39:21];
     m4_second <= s4_second[15];
@@ -596,15 +670,23 @@ module mld_qr #(
   logic [63:0]       second_words_q;
   logic [TAG_LO-1:0] first_tag_q;
   logic [TAG_HI-1:0] second_tag_q;
+  logic              words_clk;
 
-  always_ff @(posedge qr_clk) begin
+  mld_clock_gate u_words_gate (
+    .clk        (clk),
+    .enable     (m4_valid),
+    .test_enable(test_mode),
+    .gated_clk  (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
     if (m4_valid & !m4_second) begin
-      first_words_q <= {delay_q[16][31:16], delay_q[16][15:0], clamp(m4_q[0], 1'b1), delay_q[16][47:32]};
-      first_tag_q <= delay_side_q[16][TAG_LO-1:0];
+      first_words_q <= {delay_out[31:16], delay_out[15:0], clamp(m4_q[0], 1'b1), delay_out[47:32]};
+      first_tag_q <= delay_tag_out;
     end
     if (m4_valid & m4_second) begin
-      second_words_q <= {clamp(m4_q[1], 1'b0), clamp(m4_q[0], 1'b0), delay_q[16][31:0]};
-      second_tag_q <= delay_side_q[16][TAG_HI-1:0];
+      second_words_q <= {clamp(m4_q[1], 1'b0), clamp(m4_q[0], 1'b0), delay_out[31:0]};
+      second_tag_q <= delay_tag_out[TAG_HI-1:0];
     end
   end
 
@@ -618,9 +700,5 @@ module mld_qr #(
 
   assign out_factor = {second_words_q, first_words_q};
   assign out_tag = {second_tag_q, first_tag_q};
-
-  // keep the gate open while any slot is in flight
-  assign active = in_valid | hold_valid | p0_valid | (|s12_valid) | t0_second | (|s3_valid) | p4_valid
-                | (|s4_valid) | m3_valid | (|delay_valid) | m4_valid;
 
 endmodule

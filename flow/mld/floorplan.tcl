@@ -38,6 +38,16 @@ set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}
 set die_width [expr {$ratio * $die_height}]
 set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
 set sites [expr {round(($die_width - 2.0 * $margin) / $site_width)}]
+
+# Keep the outline fixed at RTL freeze
+# The first synthesis of the frozen RTL (17,866 um2 of cells) gave a core of 4,641 sites by 694 rows. A later
+# netlist whose area differs a little keeps that core, so that the die and its pins stay where the column has them.
+set frozen_sites 4641
+set frozen_rows 694
+puts [format "Floorplan: this netlist gives %d sites x %d rows, the outline fixed at RTL freeze %d x %d" \
+  $sites $rows $frozen_sites $frozen_rows]
+set sites $frozen_sites
+set rows $frozen_rows
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $sites * $site_width}]
