@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import functools
 import math
 import os
 import random
@@ -289,8 +290,680 @@ def case_spacing(rng):
     return case
 
 
+# Clock enables at their limits: cases for the bench tests/mld_gating_tb.sv
+
+@functools.lru_cache(maxsize=None)
+def factor_of(data, smod, imod):
+    """The QR's factor of a tone, kept for the statistics that look at a tone more than once."""
+    return model.qr(model.unpack_tone(data), smod, min(imod, 2))
+
+class BenchCase(Case):
+    """A case with the directives of tests/mld_gating_tb.sv besides its set, tone and llr lines.
+
+    wait N       offer the next tone N idle cycles after the tone before it was taken
+    drain N      wait until every beat of the tones taken is out, then N idle cycles
+    ready MODE   llr_ready from here on: on, period P (high one cycle in P), burst LOW HIGH
+                 (LOW cycles low, then HIGH high), random PCT (high with PCT% a cycle), hold N
+                 (low for N cycles, then on)
+    reset D L    D idle cycles after the last tone was taken, rst_n low on L clk edges;
+                 the tones taken before it whose beats are not out by then are discarded,
+                 and the next tone opens a new segment
+    note TEXT    progress line
+    expect_spacing S...   the run must take two tones S cycles apart, for each S
+    expect_discards N     at least N resets must discard beats
+    """
+
+    def wait(self, cycles):
+        if cycles > 0:
+            self.events.append(("wait", cycles))
+
+    def drain(self, cycles=0):
+        self.events.append(("drain", cycles))
+
+    def ready(self, *words):
+        self.events.append(("ready",) + tuple(words))
+
+    def reset(self, delay, length):
+        self.events.append(("reset", delay, length))
+
+    def note(self, text):
+        self.events.append(("note", text))
+
+    def expect(self, kind, *values):
+        self.events.append(("expect_" + kind,) + tuple(values))
+
+    def write(self, folder):
+        beats = run_bench_stream(self.events)
+        if not any(event[0] == "reset" for event in self.events):
+            plain = [event for event in self.events if event[0] in ("set", "tone")]
+            if beats != model.run_stream(plain):
+                raise ValueError("%s: the beats differ from model.run_stream" % self.name)
+        path = os.path.join(folder, self.name + ".txt")
+        tone_count = 0
+        with open(path, "w") as handle:
+            handle.write(HEADER + "\n")
+            handle.write("# %s\n" % self.description)
+            for event in self.events:
+                kind = event[0]
+                if kind == "set":
+                    handle.write("set %d %08X\n" % (event[1], event[2]))
+                elif kind == "tone":
+                    handle.write("tone %d %d %048X\n" % (event[1], event[2], event[3]))
+                    tone_count += 1
+                else:
+                    handle.write(" ".join(str(word) for word in event) + "\n")
+            for last, beat in beats:
+                handle.write("llr %d %016X\n" % (last, beat))
+        print("  %-12s %6d tones" % (self.name, tone_count))
+        for line in self.coverage_lines():
+            print("    " + line)
+
+    def coverage_lines(self):
+        lines = lane_coverage(self.events).lines()
+        changed, exposed = stale_sensitivity(self.events)
+        lines.append("%d of %d tones with a missing or pruned slot change their beat if such a slot repeats "
+                     "the last live metrics of its lane" % (changed, exposed))
+        return lines
+
+
+def run_bench_stream(events):
+    """model.run_stream with core resets: a reset ends the open segment, and sets keep their values."""
+    sets = [model.SET_RESET_VALUE] * 4
+    segment_cfg = None
+    beats = []
+    for event in events:
+        if event[0] == "set":
+            sets[event[1]] = event[2]
+        elif event[0] == "reset":
+            segment_cfg = None
+        elif event[0] == "tone":
+            _, set_index, last, data = event
+            if segment_cfg is None:
+                segment_cfg = model.cfg_from_register(sets[set_index])
+            beats.append((last, model.tone_llr(data, segment_cfg)))
+            if last:
+                segment_cfg = None
+    return beats
+
+
+def partial_metrics(data, cfg):
+    """PI of each of the 12 candidate slots of a tone, None where the slot does not exist."""
+    factor = factor_of(data, cfg["smod"], cfg["imod"])
+    result = []
+    for candidate in model.candidate_slots(factor, cfg["imod"]):
+        if candidate is None:
+            result.append(None)
+            continue
+        partial = model.square(factor["Z2"][0] - factor["R22"] * candidate[0]) + \
+            model.square(factor["Z2"][1] - factor["R22"] * candidate[1])
+        result.append(min(partial, model.METRIC_MAX))
+    return result
+
+
+def slot_states(data, cfg):
+    """'x' for a missing slot, 'p' for a pruned one and 'l' for a live one, slots 0 to 11."""
+    states = []
+    for slot, partial in enumerate(partial_metrics(data, cfg)):
+        if partial is None:
+            states.append("x")
+        elif slot != 0 and partial > cfg["radius"]:
+            states.append("p")
+        else:
+            states.append("l")
+    return "".join(states)
+
+
+class LaneCoverage:
+    """What each lane's three slots of a tone look like, and how one tone's pattern follows another's."""
+
+    def __init__(self):
+        self.patterns = [dict() for _ in range(LANES)]
+        self.follows = [set() for _ in range(LANES)]
+        self.mixed_tones = 0
+        self.tones = 0
+
+    def add(self, states, previous):
+        self.tones += 1
+        if "l" in states[1:] and "p" in states[1:]:
+            self.mixed_tones += 1
+        for lane in range(LANES):
+            pattern = "".join(states[lane + LANES * cycle] for cycle in range(3))
+            self.patterns[lane][pattern] = self.patterns[lane].get(pattern, 0) + 1
+            if previous is not None:
+                before = "".join(previous[lane + LANES * cycle] for cycle in range(3))
+                self.follows[lane].add((before, pattern))
+
+    def lines(self):
+        lines = ["%d tones, %d with live and pruned slots" % (self.tones, self.mixed_tones)]
+        for lane in range(LANES):
+            lines.append("lane %d: %2d slot patterns (%s), %3d pattern pairs on successive tones" % (
+                lane, len(self.patterns[lane]), " ".join(sorted(self.patterns[lane])), len(self.follows[lane])))
+        return lines
+
+
+def lane_coverage(events):
+    sets = [model.SET_RESET_VALUE] * 4
+    segment_cfg = None
+    coverage = LaneCoverage()
+    previous = None
+    for event in events:
+        if event[0] == "set":
+            sets[event[1]] = event[2]
+        elif event[0] == "reset":
+            segment_cfg = None
+        elif event[0] == "tone":
+            _, set_index, last, data = event
+            if segment_cfg is None:
+                segment_cfg = model.cfg_from_register(sets[set_index])
+            states = slot_states(data, segment_cfg)
+            coverage.add(states, previous)
+            previous = states
+            if last:
+                segment_cfg = None
+    return coverage
+
+
+def stale_sensitivity(events):
+    """How many tones would show a lane that, for a missing or pruned slot, repeats the metrics of the
+    last live slot that it computed instead of the saturated ones. Tones are taken in stream order,
+    as the lanes see them."""
+    sets = [model.SET_RESET_VALUE] * 4
+    segment_cfg = None
+    held = [None] * LANES
+    changed = 0
+    exposed = 0
+    for event in events:
+        if event[0] == "set":
+            sets[event[1]] = event[2]
+        elif event[0] == "reset":
+            segment_cfg = None
+        elif event[0] == "tone":
+            _, set_index, last, data = event
+            if segment_cfg is None:
+                segment_cfg = model.cfg_from_register(sets[set_index])
+            cfg = segment_cfg
+            if last:
+                segment_cfg = None
+            factor = factor_of(data, cfg["smod"], cfg["imod"])
+            bits = 2 * (cfg["smod"] + 1)
+            best0 = [model.METRIC_MAX] * bits
+            best1 = [model.METRIC_MAX] * bits
+            stale0 = list(best0)
+            stale1 = list(best1)
+            dead = False
+            states = slot_states(data, cfg)
+            for slot, candidate in enumerate(model.candidate_slots(factor, cfg["imod"])):
+                m0, m1 = model.slot_metrics(factor, cfg["smod"], cfg["radius"], slot, candidate)
+                lane = slot % LANES
+                if states[slot] == "l":
+                    held[lane] = (m0 + [model.METRIC_MAX] * 8)[:8], (m1 + [model.METRIC_MAX] * 8)[:8]
+                    use0, use1 = m0, m1
+                else:
+                    dead = True
+                    use0, use1 = held[lane] if held[lane] is not None else (m0, m1)
+                best0 = [min(a, b) for a, b in zip(best0, m0)]
+                best1 = [min(a, b) for a, b in zip(best1, m1)]
+                stale0 = [min(a, b) for a, b in zip(stale0, use0)]
+                stale1 = [min(a, b) for a, b in zip(stale1, use1)]
+            if not dead or cfg["imod"] == 3:
+                continue
+            exposed += 1
+            llr = [model.saturate(model.round_half_away(best1[b] - best0[b], cfg["shift"]), -127, 127)
+                   for b in range(bits)]
+            wrong = [model.saturate(model.round_half_away(stale1[b] - stale0[b], cfg["shift"]), -127, 127)
+                     for b in range(bits)]
+            if llr != wrong:
+                changed += 1
+    return changed, exposed
+
+
+# Every pattern that the three slots of each lane can take at four lanes: slot 0 is always live,
+# slots 1, 4 and 5 always exist, and with a QPSK interferer slots 2, 3 and 6 to 11 do not.
+def possible_patterns(lane):
+    choices = []
+    for cycle in range(3):
+        slot = lane + LANES * cycle
+        if slot == 0:
+            choices.append("l")
+        elif slot in (1, 4, 5):
+            choices.append("lp")
+        else:
+            choices.append("lpx")
+    patterns = set()
+    for a in choices[0]:
+        for b in choices[1]:
+            for c in choices[2]:
+                pattern = a + b + c
+                # a slot that QPSK drops is missing exactly when every slot outside its raster is
+                if "x" in pattern and any(ch != "x" for ch, slot in zip(pattern, (lane, lane + 4, lane + 8))
+                                          if slot not in (0, 1, 4, 5)):
+                    continue
+                patterns.add(pattern)
+    return patterns
+
+
+def gating_tone(rng, smod, imod):
+    """A tone of the given modulations at a random level and SNR, or now and then an extreme one."""
+    draw = rng.random()
+    if draw < 0.06:
+        return random_words(rng)
+    if draw < 0.09:
+        # no interferer column: R22 is 0 and every candidate has the same partial metric
+        words = model.unpack_tone(channel_tone(rng, smod, imod))
+        return model.pack_tone(words["y0"], words["y1"], words["hs0"], words["hs1"], (0, 0), (0, 0))
+    if draw < 0.12:
+        # a sample parallel to the serving column: Z2 is about 0
+        words = model.unpack_tone(channel_tone(rng, smod, imod))
+        k = rng.choice([1, 3, -1, -3])
+        y0 = (word(words["hs0"][0] * k / 4), word(words["hs0"][1] * k / 4))
+        y1 = (word(words["hs1"][0] * k / 4), word(words["hs1"][1] * k / 4))
+        return model.pack_tone(y0, y1, words["hs0"], words["hs1"], words["hi0"], words["hi1"])
+    return channel_tone(rng, smod, imod, snr_db=rng.uniform(-3.0, 40.0))
+
+
+def bench_tone(rng, cfg):
+    """A tone for a segment of set cfg. With a radius between 0 and the largest, most tones are drawn
+    again until some of their slots are live and others pruned, so that pruned and live slots
+    alternate within a lane."""
+    if 0 < cfg["radius"] < 0xFFFFF and rng.random() < 0.7:
+        for _ in range(30):
+            data = gating_tone(rng, cfg["smod"], cfg["imod"])
+            states = slot_states(data, cfg)[1:]
+            if "l" in states and "p" in states:
+                return data
+    return gating_tone(rng, cfg["smod"], cfg["imod"])
+
+
+def middle_radius(rng, imod, count=120):
+    """The median partial metric of the slots other than slot 0, so that about half of them are pruned."""
+    cfg = {"smod": 0, "imod": imod, "shift": 0, "radius": 0}
+    partials = []
+    for _ in range(count):
+        data = channel_tone(rng, 0, imod, snr_db=rng.uniform(0.0, 36.0))
+        partials += [p for slot, p in enumerate(partial_metrics(data, cfg)) if slot != 0 and p is not None]
+    partials.sort()
+    return partials[len(partials) // 2]
+
+
+def segment_lengths(rng, count, choices):
+    lengths = []
+    while sum(lengths) < count:
+        lengths.append(rng.choice(choices))
+    lengths[-1] -= sum(lengths) - count
+    return [length for length in lengths if length > 0]
+
+
+def bench_segment(case, rng, set_index, cfg, length, wait=0):
+    """A segment of length tones, each offered wait cycles after the one before."""
+    for position in range(length):
+        case.wait(wait)
+        case.tone(set_index, 1 if position == length - 1 else 0, bench_tone(rng, cfg))
+
+
+def write_sets(case, values):
+    for index, value in enumerate(values):
+        case.set(index, value)
+    return [model.cfg_from_register(value) for value in values]
+
+
+def case_gating_spacing(rng):
+    case = BenchCase("gating_spacing", "every spacing between accepted tones: back-to-back, fixed gaps, one-tone "
+                     "trains, random gaps, drains and restarts")
+    mid64 = middle_radius(rng, 2)
+    mid16 = middle_radius(rng, 1)
+    cfgs = write_sets(case, [model.register_from_cfg(3, 2, 6, mid64), model.register_from_cfg(2, 0, 5, 0xFFFFF),
+                             model.register_from_cfg(1, 1, 4, mid16), model.register_from_cfg(0, 2, 3, 0)])
+    case.ready("on")
+    turn = 0
+
+    case.note("back-to-back at the input's full rate, segments of 1 to 40 tones, sets in turn")
+    for length in segment_lengths(rng, 360, [1, 1, 2, 3, 5, 8, 13, 21, 40]):
+        bench_segment(case, rng, turn % 4, cfgs[turn % 4], length)
+        turn += 1
+    case.drain(60)
+
+    for gap in (1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 14, 18, 25, 40):
+        case.note("%d idle cycles between tones" % gap)
+        for length in segment_lengths(rng, 36, [1, 2, 3, 4, 6, 10]):
+            bench_segment(case, rng, turn % 4, cfgs[turn % 4], length, wait=gap)
+            turn += 1
+        if gap % 2 == 0:
+            case.drain(gap)
+
+    case.note("trains of one-tone segments, 1 to 41 cycles apart and wider, each after a drain")
+    for spacing in list(range(1, 42)) + [48, 56, 64, 72, 80, 96, 128]:
+        case.drain(20 + spacing % 7)
+        for position in range(4):
+            if position > 0:
+                case.wait(spacing - 1)
+            case.tone(turn % 4, 1, bench_tone(rng, cfgs[turn % 4]))
+            turn += 1
+
+    case.note("random gaps, segment lengths and drains")
+    case.drain(5)
+    for _ in range(70):
+        length = rng.choice([1, 1, 2, 3, 4, 5, 7, 9, 12, 17, 25])
+        draw = rng.random()
+        if draw < 0.35:
+            gaps = [0] * length
+        elif draw < 0.8:
+            gaps = [rng.choice([0, 0, 1, 1, 2, 3, 4, 5]) for _ in range(length)]
+        else:
+            gaps = [rng.choice([0, 1, 2, 6, 10, 15, 23, 31, 47, 64, 90]) for _ in range(length)]
+        cfg = cfgs[turn % 4]
+        for position, gap in enumerate(gaps):
+            case.wait(gap)
+            case.tone(turn % 4, 1 if position == length - 1 else 0, bench_tone(rng, cfg))
+        turn += 1
+        if rng.random() < 0.1:
+            case.drain(rng.choice([0, 1, 3, 7, 40, 150]))
+
+    case.note("idle for 2000 cycles after a drain, one tone, idle, then 300 tones in one segment")
+    case.drain(2000)
+    case.tone(0, 1, bench_tone(rng, cfgs[0]))
+    case.drain(500)
+    bench_segment(case, rng, 2, cfgs[2], 300)
+    case.drain(10)
+    case.expect("spacing", 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 15, 19, 26, 41)
+    return case
+
+
+def case_gating_configs(rng):
+    case = BenchCase("gating_configs", "segments switching sets over every SMOD and IMOD pair, QPSK interferers, "
+                     "radius 0, the largest radius, radii at the partial metrics")
+    case.ready("on")
+    middles = [middle_radius(rng, imod) for imod in range(3)]
+
+    # Every legal pair at radius 0, its middle radius and the largest one, and IMOD 3 once per SMOD,
+    # in groups of four sets whose segments follow each other without a gap
+    configs = []
+    for radius_class in range(3):
+        for smod in range(4):
+            for imod in range(3):
+                radius = [0xFFFFF, middles[imod], 0][(radius_class + smod + imod) % 3]
+                configs.append((smod, imod, rng.randrange(8), radius))
+    for smod in range(4):
+        configs.append((smod, 3, rng.randrange(8), middles[2]))
+    rng.shuffle(configs)
+    for group in range(0, len(configs), 4):
+        chosen = configs[group:group + 4]
+        case.note("sets %s" % "; ".join("SMOD %d IMOD %d SHIFT %d RADIUS %d" % c for c in chosen))
+        cfgs = write_sets(case, [model.register_from_cfg(*c) for c in chosen])
+        for turn, length in enumerate([1, 3, 2, 12, 1, 1, 5, 30, 2, 1, 1, 7]):
+            bench_segment(case, rng, (turn + group // 4) % 4, cfgs[(turn + group // 4) % 4], length)
+
+    # One-tone segments whose sets alternate between a QPSK and a 64-QAM interferer, and radius 0 and
+    # the largest, so each lane's slots switch between missing, pruned and live from tone to tone
+    switching = [
+        [(3, 0, 5, 0xFFFFF), (2, 2, 4, 0), (1, 0, 3, middles[0]), (0, 2, 2, middles[2])],
+        [(3, 2, 7, middles[2]), (3, 0, 7, 0), (2, 1, 6, 0xFFFFF), (1, 0, 1, 0xFFFFF)],
+        [(0, 0, 0, 0), (3, 2, 6, 0xFFFFF), (2, 0, 5, middles[0]), (1, 1, 4, middles[1])],
+    ]
+    for chosen in switching:
+        case.note("one-tone segments switching sets on every tone: %s" % "; ".join(
+            "SMOD %d IMOD %d RADIUS %d" % (c[0], c[1], c[3]) for c in chosen))
+        cfgs = write_sets(case, [model.register_from_cfg(*c) for c in chosen])
+        order = [0, 1, 2, 3, 1, 0, 3, 2, 0, 2, 1, 3]
+        for turn in range(72):
+            index = order[turn % len(order)]
+            bench_segment(case, rng, index, cfgs[index], 1, wait=0)
+        for turn in range(12):
+            bench_segment(case, rng, turn % 4, cfgs[turn % 4], 2 + turn % 3, wait=turn % 3)
+
+    # Radius 0 and the largest radius on tones with no interferer column or a sample parallel to the
+    # serving column, mixed with ordinary ones
+    case.note("radius 0 and the largest radius on tones whose partial metrics are all equal or about 0")
+    cfgs = write_sets(case, [model.register_from_cfg(3, 2, 0, 0), model.register_from_cfg(2, 1, 7, 0),
+                             model.register_from_cfg(3, 2, 0, 0xFFFFF), model.register_from_cfg(1, 0, 7, 0)])
+    for turn in range(8):
+        tones = []
+        for _ in range(12):
+            cfg = cfgs[turn % 4]
+            words = model.unpack_tone(channel_tone(rng, cfg["smod"], cfg["imod"], snr_db=rng.uniform(10, 40)))
+            kind = rng.randrange(3)
+            if kind == 0:
+                tones.append(model.pack_tone(words["y0"], words["y1"], words["hs0"], words["hs1"], (0, 0), (0, 0)))
+            elif kind == 1:
+                k = rng.choice([1, 3, -1, -3])
+                tones.append(model.pack_tone((word(words["hs0"][0] * k / 4), word(words["hs0"][1] * k / 4)),
+                                             (word(words["hs1"][0] * k / 4), word(words["hs1"][1] * k / 4)),
+                                             words["hs0"], words["hs1"], words["hi0"], words["hi1"]))
+            else:
+                tones.append(gating_tone(rng, cfg["smod"], cfg["imod"]))
+        case.segment(turn % 4, tones)
+
+    # Clean tones with every slot live next to noisy or full-scale ones whose other slots are pruned
+    # or missing: a lane that let a dead slot show its held metrics would lower the noisy tone's minima
+    for smod in range(4):
+        case.note("SMOD %d: clean tones at the largest radius beside noisy ones at radius 0 or with a QPSK "
+                  "interferer" % smod)
+        cfgs = write_sets(case, [model.register_from_cfg(smod, 2, rng.randrange(8), 0xFFFFF),
+                                 model.register_from_cfg(smod, 2, rng.randrange(8), 0),
+                                 model.register_from_cfg(smod, 0, rng.randrange(8), 0xFFFFF),
+                                 model.register_from_cfg(smod, 1, rng.randrange(8), middles[1] // 8)])
+        for turn in range(40):
+            clean = channel_tone(rng, smod, 2, snr_db=40.0)
+            noisy = random_words(rng) if rng.random() < 0.5 else \
+                channel_tone(rng, smod, 2, snr_db=rng.uniform(-6.0, 3.0))
+            dead = rng.choice([1, 2, 3])
+            pair = [(0, clean), (dead, noisy)]
+            if turn % 2:
+                pair.reverse()
+            for index, data in pair:
+                case.wait(0 if turn < 28 else turn % 5)
+                case.tone(index, 1, data)
+
+    # Radii equal to one slot's partial metric and one below it: the same tone with that slot live
+    # and pruned, next to tones with the same sets
+    case.note("radius equal to a slot's partial metric, and one below it")
+    for _ in range(24):
+        smod = rng.randrange(4)
+        imod = rng.randrange(1, 3) if rng.random() < 0.8 else 0
+        probe = {"smod": smod, "imod": imod, "shift": 0, "radius": 0}
+        while True:
+            data = gating_tone(rng, smod, imod)
+            partials = [(slot, p) for slot, p in enumerate(partial_metrics(data, probe))
+                        if slot != 0 and p is not None and 0 < p < model.METRIC_MAX]
+            if partials:
+                break
+        _, radius = rng.choice(partials)
+        shift = rng.randrange(8)
+        cfgs = write_sets(case, [model.register_from_cfg(smod, imod, shift, radius),
+                                 model.register_from_cfg(smod, imod, shift, radius - 1),
+                                 model.register_from_cfg(smod, imod, shift, radius + 1),
+                                 model.register_from_cfg(smod, imod, shift, radius - 2)])
+        case.tone(0, 1, data)
+        case.tone(1, 1, data)
+        case.segment(2, [data, gating_tone(rng, smod, imod), data])
+        case.segment(3, [gating_tone(rng, smod, imod), data])
+    case.drain(10)
+
+    coverage = lane_coverage(case.events)
+    for lane in range(LANES):
+        missing = possible_patterns(lane) - set(coverage.patterns[lane])
+        if missing:
+            raise ValueError("gating_configs: lane %d never sees slot patterns %s" % (lane, sorted(missing)))
+    return case
+
+
+def case_gating_stalls(rng):
+    case = BenchCase("gating_stalls", "output back-pressure patterns that pace and stop the demapper at every "
+                     "phase of a tone")
+    cfgs = write_sets(case, [model.register_from_cfg(3, 2, 7, middle_radius(rng, 2)),
+                             model.register_from_cfg(2, 1, 5, middle_radius(rng, 1)),
+                             model.register_from_cfg(1, 0, 4, middle_radius(rng, 0)),
+                             model.register_from_cfg(3, 0, 6, 0xFFFFF)])
+    patterns = [("period", p) for p in range(1, 10)]
+    patterns += [("burst", low, high) for low, high in [(1, 1), (2, 1), (1, 2), (3, 1), (4, 1), (5, 1), (6, 1),
+                                                         (7, 1), (8, 2), (9, 2), (10, 3), (5, 2), (7, 2), (11, 4),
+                                                         (13, 3), (3, 3), (20, 10), (40, 5)]]
+    patterns += [("random", pct) for pct in (10, 20, 25, 33, 50, 80)]
+    patterns += [("hold", n) for n in (40, 200, 600)]
+    turn = 0
+    for number, pattern in enumerate(patterns):
+        case.note("llr_ready %s" % " ".join(str(w) for w in pattern))
+        case.ready(*pattern)
+        # mostly a full-rate input, so that the output sets the pace; now and then small gaps
+        gappy = number % 5 == 4
+        for length in segment_lengths(rng, 90, [1, 2, 3, 5, 8, 20, 40]):
+            bench_segment(case, rng, turn % 4, cfgs[turn % 4], length,
+                          wait=(rng.choice([0, 1, 2, 3]) if gappy else 0))
+            turn += 1
+        case.drain(rng.choice([0, 3, 30]))
+    case.ready("on")
+    case.drain(10)
+    return case
+
+
+def case_gating_reset(rng):
+    case = BenchCase("gating_reset", "core resets at every depth of the pipelines in mid-traffic, each followed "
+                     "by traffic")
+    cfgs = write_sets(case, [model.register_from_cfg(3, 2, 7, middle_radius(rng, 2)),
+                             model.register_from_cfg(2, 0, 5, 0),
+                             model.register_from_cfg(1, 1, 4, 0xFFFFF),
+                             model.register_from_cfg(0, 2, 6, middle_radius(rng, 2))])
+    delays = list(range(0, 84, 2)) + [85, 90, 100, 115, 130, 180]
+    turn = 0
+    for number, delay in enumerate(delays):
+        ready = [("on",), ("random", 50), ("period", 4), ("burst", 5, 1), ("on",)][number % 5]
+        case.ready(*ready)
+        case.note("traffic, then rst_n %d cycles after the last tone" % delay)
+        for length in segment_lengths(rng, rng.choice([1, 5, 30, 90]), [1, 2, 4, 9, 30]):
+            bench_segment(case, rng, turn % 4, cfgs[turn % 4], length, wait=rng.choice([0, 0, 0, 1, 2]))
+            turn += 1
+        if number % 4 == 3:
+            # the reset cuts a segment: its tones in the open half are lost, and the next tone opens a new one
+            for _ in range(rng.choice([1, 6, 40])):
+                case.tone(turn % 4, 0, bench_tone(rng, cfgs[turn % 4]))
+            turn += 1
+        if number % 6 == 5:
+            case.ready("hold", 300)
+        case.reset(delay, 4 + number % 4)
+        # traffic right after the release, the first tone offered while the logic is still in reset;
+        # it drains now and then, so that beats after a reset are checked too
+        case.ready(*[("on",), ("random", 40), ("on",)][number % 3])
+        for length in segment_lengths(rng, rng.choice([1, 4, 12, 25]), [1, 2, 3, 6]):
+            bench_segment(case, rng, turn % 4, cfgs[turn % 4], length, wait=rng.choice([0, 0, 1, 3]))
+            turn += 1
+        if number % 2 == 0:
+            case.drain(rng.choice([0, 2, 20]))
+    case.note("a reset while idle, then traffic")
+    case.ready("on")
+    case.drain(50)
+    case.reset(10, 4)
+    for length in segment_lengths(rng, 120, [1, 3, 8, 30]):
+        bench_segment(case, rng, turn % 4, cfgs[turn % 4], length)
+        turn += 1
+    case.drain(10)
+    case.expect("discards", 30)
+    return case
+
+
+def live_metrics(factor, cfg):
+    """Partial metric and (m0, m1) of every slot as if it were live; None for a missing slot."""
+    result = []
+    for slot, candidate in enumerate(model.candidate_slots(factor, cfg["imod"])):
+        if candidate is None:
+            result.append(None)
+            continue
+        partial = min(model.square(factor["Z2"][0] - factor["R22"] * candidate[0]) +
+                      model.square(factor["Z2"][1] - factor["R22"] * candidate[1]), model.METRIC_MAX)
+        result.append((partial,) + model.slot_metrics(factor, cfg["smod"], model.METRIC_MAX, slot, candidate))
+    return result
+
+
+def llrs_with_slot(metrics, cfg, forced_slot, live):
+    """The LLRs of a tone with one slot forced live or pruned and the others as the radius says."""
+    bits = 2 * (cfg["smod"] + 1)
+    best0 = [model.METRIC_MAX] * bits
+    best1 = [model.METRIC_MAX] * bits
+    for slot, entry in enumerate(metrics):
+        if entry is None:
+            continue
+        partial, m0, m1 = entry
+        if slot == forced_slot:
+            if not live:
+                continue
+        elif slot != 0 and partial > cfg["radius"]:
+            continue
+        best0 = [min(a, b) for a, b in zip(best0, m0)]
+        best1 = [min(a, b) for a, b in zip(best1, m1)]
+    return [model.saturate(model.round_half_away(best1[b] - best0[b], cfg["shift"]), -127, 127) for b in range(bits)]
+
+
+def case_gating_radius(rng):
+    case = BenchCase("gating_radius", "the radius test of every lane decided at every bit: radii whose highest "
+                     "bit that differs from a slot's partial metric is bit k, for k = 0 to 19, on both sides, "
+                     "with that slot's verdict visible in the beat")
+    case.ready("on")
+    # For each lane, bit k and side (1: the partial metric has bit k set, so it lies above the radius
+    # and the slot is pruned; 0: below, live), find a tone with a slot of that lane whose partial
+    # metric p has that bit, take the radius p with bit k inverted and random bits below it, and keep
+    # the tone only if pruning that slot changes its LLRs. Partial metrics equal to the radius and one
+    # above it come last.
+    wanted = [(lane, k, side) for lane in range(LANES) for k in range(20) for side in (0, 1)]
+    wanted += [(lane, "equal", side) for lane in range(LANES) for side in (0, 1)]
+    copies = 6
+    found = {}
+    tries = 0
+    while len(found) < copies * len(wanted) and tries < 40000:
+        tries += 1
+        smod = rng.randrange(4)
+        imod = rng.choice([1, 2])
+        cfg = {"smod": smod, "imod": imod, "shift": rng.randrange(8), "radius": 0}
+        data = gating_tone(rng, smod, imod)
+        metrics = live_metrics(factor_of(data, smod, imod), cfg)
+        visible = {}
+        used = 0
+        for slot in rng.sample(range(1, 12), 11):
+            if metrics[slot] is None or metrics[slot][0] >= model.METRIC_MAX or used >= 4:
+                continue
+            p = metrics[slot][0]
+            lane = slot % LANES
+            for k in rng.sample(range(20), 20) + ["equal"]:
+                side = (p >> k) & 1 if k != "equal" else rng.randrange(2)
+                key = (lane, k, side)
+                copy = len([c for c in range(copies) if (key + (c,)) in found])
+                if copy == copies:
+                    continue
+                if k == "equal":
+                    radius = p - 1 if side else p
+                    if radius < 0:
+                        continue
+                else:
+                    radius = (p ^ (1 << k)) & ~((1 << k) - 1) | rng.getrandbits(k) if k else p ^ 1
+                if (p > radius) != bool(side):
+                    raise ValueError("gating_radius: radius %d on the wrong side of %d" % (radius, p))
+                cfg_k = dict(cfg, radius=radius)
+                others = tuple(j for j, entry in enumerate(metrics) if entry is not None and entry[0] <= radius)
+                if (slot, others) not in visible:
+                    visible[(slot, others)] = \
+                        llrs_with_slot(metrics, cfg_k, slot, True) != llrs_with_slot(metrics, cfg_k, slot, False)
+                if not visible[(slot, others)]:
+                    continue
+                found[key + (copy,)] = (data, cfg_k, slot, p)
+                used += 1
+                break
+    missing = [key for key in wanted if (key + (0,)) not in found]
+    print("  %-12s %6d tones drawn for %d radius tests" % (case.name, tries, len(found)))
+    if missing:
+        raise ValueError("gating_radius: no tone found for %s" % missing)
+    order = sorted(found, key=lambda key: (key[3], key[0], str(key[1]), key[2]))
+    set_index = 0
+    for number, key in enumerate(order):
+        data, cfg, slot, p = found[key]
+        if number % 200 == 0:
+            case.note("radius tests %d to %d of %d" % (number, min(number + 200, len(order)) - 1, len(order)))
+        case.set(set_index, model.register_from_cfg(cfg["smod"], cfg["imod"], cfg["shift"], cfg["radius"]))
+        case.tone(set_index, 1, data)
+        set_index = (set_index + 1) % 4
+    case.drain(10)
+    return case
+
+
 CASES = [case_modulations, case_channels, case_stream, case_midwrite, case_short, case_workload, case_residuals,
-         case_spacing]
+         case_spacing, case_gating_spacing, case_gating_configs, case_gating_stalls, case_gating_reset,
+         case_gating_radius]
 
 
 def main():

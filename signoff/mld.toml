@@ -69,3 +69,13 @@ built = "build/mld/views/mld_func.sdc"
 [[rebuilt]]
 committed = "views/mld_shift.sdc"
 built = "build/mld/views/mld_shift.sdc"
+
+# Clock-enable bench: traffic at the limits of the QR's and the lanes' load enables (input spacing,
+# drains, set switching, pruning, output stalls, core resets), from the gating_* cases of
+# model/gen_cases.py, with every beat checked against the reference model
+[[extra_bench]]
+top = "mld_gating_tb"
+files = ["tests/mld_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=gating_spacing +seed=1", "+case=gating_configs +seed=2", "+case=gating_stalls +seed=3",
+            "+case=gating_reset +seed=4", "+case=gating_radius +seed=5"]
