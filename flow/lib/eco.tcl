@@ -254,6 +254,71 @@ set_case_analysis 1 [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -allow_setup_violations
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+# Delay the input ports' short paths
+# Every data net is routed again below, and the path from scan_in[11] that the repairs above left at 10 ps
+# came to +1.1 ps of hold at FF in the sign-off (run signoff-12), where a top that times the block flat can
+# read a few ps less. An input whose hold at FF reads under the target here, in either mode, gets a hold
+# buffer between its pin and its port buffer, from HB1 up to HB4, so that it keeps 5 ps after routing and
+# extraction. In the functional mode a step stands only if setup from the port stays above the target at SS.
+set port_hold_target 20.0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc port_slack {port path_delay scene} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -from $port -path_delay $path_delay -scene $scene -group_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+set port_delays 0
+foreach test_level {1 0} {
+  set_case_analysis $test_level [get_ports {test_mode scan_en}]
+  foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+    set bterm [$db_block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set hold [port_slack $port min FF]
+    if {$hold >= $port_hold_target} {
+      continue
+    }
+    set setup [port_slack $port max SS]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name eco_hold_$port_delays
+    insert_buffer -buffer_cell [lindex $hold_cells 0] -net [$net getName] -location [list $x $y] \
+      -buffer_name $name -net_name eco_hold_net_$port_delays
+    incr port_delays
+    set inst [get_cells $name]
+    set step 0
+    while {1} {
+      set new_hold [port_slack $port min FF]
+      set new_setup [port_slack $port max SS]
+      if {$test_level == 0 && $new_setup < min($setup, $port_hold_target)} {
+        if {$step == 0} {
+          fail "a hold buffer at [get_full_name $port] leaves setup at [format %.1f $new_setup] ps"
+        }
+        incr step -1
+        replace_cell $inst [lindex [get_lib_cells */[lindex $hold_cells $step]] 0]
+        set new_hold [port_slack $port min FF]
+        break
+      }
+      if {$new_hold >= $port_hold_target || $step == [llength $hold_cells] - 1} {
+        break
+      }
+      incr step
+      replace_cell $inst [lindex [get_lib_cells */[lindex $hold_cells $step]] 0]
+    }
+    puts [format "eco: %s hold %.1f to %.1f ps at FF through %s" [get_full_name $port] $hold $new_hold \
+      [lindex $hold_cells $step]]
+  }
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts "eco: $port_delays input ports delayed for hold"
+
 # Repair setup by sizing alone
 # Rebuffering would move many cells of a routed design.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
