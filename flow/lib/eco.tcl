@@ -259,7 +259,10 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # came to +1.1 ps of hold at FF in the sign-off (run signoff-12), where a top that times the block flat can
 # read a few ps less. An input whose hold at FF reads under the target here, in either mode, gets a hold
 # buffer between its pin and its port buffer, from HB1 up to HB4, so that it keeps 5 ps after routing and
-# extraction. In the functional mode a step stands only if setup from the port stays above the target at SS.
+# extraction. Setup from each port is read in the functional mode first. HB1 alone took 30 ps of setup from
+# llr_ready at SS on the route-6 database, so a port with less than 100 ps of setup over the target gets no
+# buffer, one with less than 200 ps no more than HB1, and in the functional mode a step beyond HB1 stands
+# only if setup stays over the target.
 set port_hold_target 20.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -271,48 +274,69 @@ proc port_slack {port path_delay scene} {
   return $worst
 }
 
+set data_ports {}
+foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+  set bterm [$db_block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    lappend data_ports $port
+  }
+}
+set port_setup [dict create]
+foreach port $data_ports {
+  dict set port_setup [get_full_name $port] [port_slack $port max SS]
+}
+
 set port_delays 0
 foreach test_level {1 0} {
   set_case_analysis $test_level [get_ports {test_mode scan_en}]
-  foreach port [get_ports -quiet [all_inputs -no_clocks]] {
-    set bterm [$db_block findBTerm [get_full_name $port]]
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
+  foreach port $data_ports {
+    set port_name [get_full_name $port]
     set hold [port_slack $port min FF]
     if {$hold >= $port_hold_target} {
       continue
     }
-    set setup [port_slack $port max SS]
+    set setup [dict get $port_setup $port_name]
+    if {$setup < $port_hold_target + 100.0} {
+      puts [format "eco: %s hold %.1f ps at FF left, with %.1f ps of setup at SS" $port_name $hold $setup]
+      continue
+    }
+    set last_step [expr {$setup < $port_hold_target + 200.0 ? 0 : [llength $hold_cells] - 1}]
+    set bterm [$db_block findBTerm $port_name]
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set name eco_hold_$port_delays
-    insert_buffer -buffer_cell [lindex $hold_cells 0] -net [$net getName] -location [list $x $y] \
-      -buffer_name $name -net_name eco_hold_net_$port_delays
+    insert_buffer -buffer_cell [lindex $hold_cells 0] -net [[$bterm getNet] getName] -location [list $x $y] \
+      -buffer_name eco_hold_$port_delays -net_name eco_hold_net_$port_delays
     incr port_delays
-    set inst [get_cells $name]
+
+    # Find the new buffer on the pin's net
+    set inst ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match HB* [[[$iterm getInst] getMaster] getName]]} {
+        set inst [get_cells [[$iterm getInst] getName]]
+      }
+    }
+    if {$inst eq ""} {
+      fail "no hold buffer found on the net of $port_name"
+    }
+
     set step 0
     while {1} {
       set new_hold [port_slack $port min FF]
-      set new_setup [port_slack $port max SS]
-      if {$test_level == 0 && $new_setup < min($setup, $port_hold_target)} {
-        if {$step == 0} {
-          fail "a hold buffer at [get_full_name $port] leaves setup at [format %.1f $new_setup] ps"
-        }
+      if {$test_level == 0 && $step > 0 && [port_slack $port max SS] < $port_hold_target} {
         incr step -1
         replace_cell $inst [lindex [get_lib_cells */[lindex $hold_cells $step]] 0]
         set new_hold [port_slack $port min FF]
         break
       }
-      if {$new_hold >= $port_hold_target || $step == [llength $hold_cells] - 1} {
+      if {$new_hold >= $port_hold_target || $step == $last_step} {
         break
       }
       incr step
       replace_cell $inst [lindex [get_lib_cells */[lindex $hold_cells $step]] 0]
     }
-    puts [format "eco: %s hold %.1f to %.1f ps at FF through %s" [get_full_name $port] $hold $new_hold \
+    puts [format "eco: %s hold %.1f to %.1f ps at FF through %s" $port_name $hold $new_hold \
       [lindex $hold_cells $step]]
   }
 }
