@@ -54,10 +54,12 @@ formal:
 	  echo "$$status"; \
 	  case "$$status" in *"DONE (PASS, rc=0)") ;; *) echo "formal: $$proof FAILED"; failed=1 ;; esac; \
 	done; \
-	echo "formal: proving lane_level"; \
-	if yosys -q -l $(FORMAL)/lane_level.log -s formal/lane_level.ys > /dev/null 2>&1 && \
-	  grep "SAT proof finished - no model found: SUCCESS!" $(FORMAL)/lane_level.log; then :; \
-	else echo "formal: lane_level FAILED"; failed=1; fi; \
+	for proof in lane_level within_radius; do \
+	  echo "formal: proving $$proof"; \
+	  if yosys -q -l $(FORMAL)/$$proof.log -s formal/$$proof.ys > /dev/null 2>&1 && \
+	    grep "SAT proof finished - no model found: SUCCESS!" $(FORMAL)/$$proof.log; then :; \
+	  else echo "formal: $$proof FAILED"; failed=1; fi; \
+	done; \
 	exit $$failed
 
 # Stage inputs

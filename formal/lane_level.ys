@@ -8,9 +8,11 @@ flatten
 opt -fast
 chformal -lower
 
-# Drop the two lane clock gates. The proof covers one cycle from a free
-# register state, so the gated clocks take no part.
+# Drop the stage 1 datapath gates of both copies, the only gates left once
+# the registers outside the levels' cone are gone. The proof covers one cycle
+# from a free register state, so the gated clocks take no part.
 select -assert-count 2 t:$dlatch
+select -assert-count 2 w:u_*.g_data_gate?1?.u_gate.u_icg.enable_latch %ci1:+$dlatch[Q] t:$dlatch %i
 delete t:$dlatch
 
 # prove the levels equal in one step
