@@ -578,9 +578,13 @@ This placement stands. Setup and hold close on it after routing (+5.7 ps and
 insertion closed in the tree and the ECO (``clk`` at most 337.5 ps at SS on
 the same layout), since the trunk and the gates' own trees set the latest
 arrival, neither of which depends on where the units lie. Placement was
-therefore not reopened. Fences would rerun placement, the tree, routing and
-the ECO, about three hours, and their effect on wire length and timing was not
-measured.
+therefore not reopened. Fences were measured at placement on release 1.2's
+netlist (run ``fence-1``). With the lanes, the minimum trees, the broadcast
+registers and the LLR unit fenced as drawn above, the legalized wire length
+grew by 19% and the functional WNS at SS fell from -14.5 to -32.9 ps, since a
+fence spreads its cells where the free placer packs them and the free placer
+interleaves the lanes around the minimum trees. The QR does not fit a
+rectangle clear of the SRAMs west of the lanes.
 
 Timing budgets
 --------------
