@@ -49,6 +49,16 @@ again, the latest insertion on one side of a path and the earliest on the
 other, which reads the spread of the insertion as extra setup and hold
 slack.
 
+Each clock-to-output table is indexed by the load on the pin plus the pin's
+own capacitance, which your timer adds, and gives the macro's latest arrival
+and slew at the pin, through its own port wire, at that load. The same
+table serves your hold checks, but the earliest arrival at an output lies
+below it by up to 43.4 ps at SS, 31.3 ps at TT and 26.9 ps at FF (run
+``views-2``), so the models read the outputs late for hold. Time hold on the
+outputs with the netlist and its SPEF, or allow that margin. The setup and
+hold values at the inputs hold for the constraints' ``BUFx2_ASAP7_75t_R``
+drive.
+
 Pins and abutment
 -----------------
 
