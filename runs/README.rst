@@ -268,6 +268,46 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 0
      - 137,399
      - 47,911 die
+   * - ``release-1.2``
+     - cef1d08, layout of ``route-6``
+     - release bars only: 29 pass, ``lock`` fails on the new goal
+     - +5.7
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 137,399
+     - 47,911 die
+   * - ``fence-1``
+     - release 1.2 netlist, fences in a scratch flow
+     - placement: wire length +19%
+     - -32.9
+     - -862
+     - \-
+     - 0
+     - \-
+     - \-
+     - 53.84% used
+   * - ``gate-1``
+     - scratch, QR stage gates and lane gates
+     - clock tree: 63.2 mW logic power (estimate)
+     - +3.4
+     - 0
+     - +4.0 (FF)
+     - \-
+     - \-
+     - 136,133
+     - 47,781 die (area-sized floorplan)
+   * - ``gate-2``
+     - cbf26e9 in a scratch build
+     - clock tree: 60.6 mW logic power (estimate)
+     - +4.1
+     - 0
+     - +4.0 (FF)
+     - \-
+     - \-
+     - 135,688
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
