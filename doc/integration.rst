@@ -105,21 +105,22 @@ instance's registers to its neighbour's.
 =======  ======  ===================  ========
 Clock    Corner  Earliest to latest   Mean
 =======  ======  ===================  ========
-clk      SS      298.0 to 337.5 ps    318.0 ps
-clk      TT      234.4 to 264.3 ps    251.2 ps
-clk      FF      199.6 to 228.7 ps    216.3 ps
-cfg_clk  SS      310.9 to 322.5 ps    317.9 ps
-cfg_clk  TT      236.3 to 252.3 ps    245.7 ps
-cfg_clk  FF      193.3 to 214.5 ps    205.8 ps
+clk      SS      297.3 to 339.9 ps    318.4 ps
+clk      TT      235.5 to 268.9 ps    251.7 ps
+clk      FF      200.9 to 232.7 ps    216.9 ps
+cfg_clk  SS      298.4 to 328.5 ps    317.6 ps
+cfg_clk  TT      233.3 to 253.8 ps    246.8 ps
+cfg_clk  FF      197.9 to 215.2 ps    207.8 ps
 =======  ======  ===================  ========
 
-These figures are from the released layout (run ``signoff-12``), with its own
+These figures are from the released layout (run ``signoff-13``), with its own
 extraction, measured by ``scripts/clock_check.tcl`` in the functional mode
 as late arrivals, with the 5% late derate. They lie above the mean arrivals
-that sign-off reports, which are midway between early and late: 294.6 ps
-for ``clk`` and 296.3 ps for ``cfg_clk`` at SS, 201.2 and 192.6 ps at FF.
+that sign-off reports, which are midway between early and late: 294.9 ps
+for ``clk`` and 295.9 ps for ``cfg_clk`` at SS, 201.8 and 194.5 ps at FF.
 Every register and SRAM clock pin is within the 350 ps that the
-requirements set, and the skew is at most 39.4 ps.
+requirements set, and the skew is at most 42.6 ps. Two register clock pins
+in the tone input have 67.3 ps of clock slew at TT, over the 60 ps limit.
 
 Resets
 ------
@@ -159,9 +160,10 @@ VDD   13.887, 32.270            50 µm              5 × 3
 VSS   38.887, 57.270            50 µm              5 × 3
 ====  ========================  =================  =====
 
-On the testbench workload at TT (run ``signoff-12``), the macro draws
-101.2 mW, of which 10.4 mW is in the clock network and 1.1 mW is leakage. The
-static drop is 1.51% on VDD (10.6 mV) and 1.32% on VSS (9.21 mV). The macro
+On the testbench workload at TT (run ``signoff-13``), the macro draws
+94.0 mW, of which 34.3 mW is the SRAMs' own figure and 59.7 mW the logic
+(66.9 mW in release 1.2). The static drop is 1.63% on VDD (11.4 mV) and
+1.28% on VSS (8.95 mV). The macro
 is allowed 2% per rail, which is its own share of the supply budget, so the
 drop of your grid and package up to these feed points adds to it.
 
@@ -183,8 +185,8 @@ On the ``n_`` and ``s_`` ports your side is the neighbouring instance. The
 macro keeps the inside part of every ``n_`` and ``s_`` path within 630 ps of
 the mean arrival, so an abutted pair needs at most 2 × 630 + 27 = 1,287 ps of
 the 1,808.45 ps period. ``scripts/port_inside.tcl`` measures the inside part
-on the layout, and it read at most 277.7 ps (``n_awready``, on the layout
-of run ``signoff-12``).
+on the layout, and it read at most 359.3 ps (``s_rready``, on the layout
+of run ``signoff-13``).
 
 ``make column-check`` times the column itself from the views. It writes a
 netlist of four instances ``u0`` to ``u3``, in which each instance's ``s_``
@@ -224,7 +226,7 @@ The kit's SRAM macros have typical Liberty views only, so they are timed
 from the typical view at every corner, with a derate of 10% instead of 5%.
 These figures rest on those views and are therefore estimates:
 
-* the power of 101.2 mW and the static drop, because the SRAMs' power is
+* the power of 94.0 mW and the static drop, because the SRAMs' power is
   only what their typical views state and what the sign-off configuration
   sets, 3.0 mW for each 256x128 and 1.8 mW for each 256x64 macro (15.6 mW
   for the six),
