@@ -53,8 +53,8 @@ Each clock-to-output table is indexed by the load on the pin plus the pin's
 own capacitance, which your timer adds, and gives the macro's latest arrival
 and slew at the pin, through its own port wire, at that load. The same
 table serves your hold checks, but the earliest arrival at an output lies
-below it by up to 43.4 ps at SS, 31.3 ps at TT and 26.9 ps at FF (run
-``views-2``), so the models read the outputs late for hold. Time hold on the
+below it by up to 44.1 ps at SS, 30.9 ps at TT and 26.2 ps at FF (run
+``signoff-13``), so the models read the outputs late for hold. Time hold on the
 outputs with the netlist and its SPEF, or allow that margin. The setup and
 hold values at the inputs hold for the constraints' ``BUFx2_ASAP7_75t_R``
 drive.
@@ -202,17 +202,17 @@ the setup and hold values, which hold the capturing instance's insertion at
 nominal.
 
 On the views of the released layout the column closes with wide margins
-(run ``signoff-12``):
+(run ``signoff-13``):
 
 ==========  ===========  ==========  ===========  ==========
 Direction   Setup at SS  Hold at SS  Setup at FF  Hold at FF
 ==========  ===========  ==========  ===========  ==========
-Southward   +1,358.9 ps  +197.6 ps   +1,552.8 ps  +76.7 ps
-Northward   +1,361.9 ps  +208.3 ps   +1,538.1 ps  +107.8 ps
-Interrupt   +1,311.7 ps  +358.2 ps   +1,519.4 ps  +191.0 ps
+Southward   +1,240.2 ps  +215.5 ps   +1,496.1 ps  +94.0 ps
+Northward   +1,343.5 ps  +218.4 ps   +1,552.4 ps  +106.9 ps
+Interrupt   +1,371.0 ps  +313.3 ps   +1,568.9 ps  +151.1 ps
 ==========  ===========  ==========  ===========  ==========
 
-The worst link takes 469.8 ps at SS from the edge at its clock pin to the
+The worst link takes 541.2 ps at SS from the edge at its clock pin to the
 setup of the neighbour. The run assumes that all four instances see the same
 clock edge, so any ``cfg_clk`` skew along the column comes out of these
 slacks. The setup and hold values of the models hold the capturing

@@ -1,70 +1,86 @@
-Rumba-MLD release 1.2
+Rumba-MLD release 1.3
 =====================
 
-Release 1.2 of the ``mld`` macro is the layout that one ``make signoff``
-built from a clean checkout of commit 1dbbfc7 with an empty build folder
-(run ``signoff-12``), which gave SIGNOFF PASS. The project's own checks pass
-on the same layout. It replaces release 1.1 (run ``signoff-8``, flow of
-commit 04a036a), whose layout a rebuild did not repeat: the clock tree stage
-mirrored a few cells differently from build to build, and detailed routing
-varied when it ran in the same session as global routing.
+Release 1.3 of the ``mld`` macro cuts the logic power with clock gating in
+the QR preprocessor and the lanes, keeps a hold margin at the input ports,
+and hands over Liberty models whose output tables are rebuilt from the
+netlist. Its layout is the one that ``make signoff`` built from a clean
+checkout of commit 1531b88 with an empty build folder (run ``signoff-13``),
+which gave SIGNOFF FAIL: 26 checks passed, ``clocks`` failed on the clock
+slew of 2 of 17,512 pins, and ``goals`` and ``rebuilt`` were open.
 
-Contents
---------
+Release 1.3 is not signed off. The locked limits ask for at most 57.0 mW of
+logic power on the workload, and the layout draws 59.7 mW (66.9 mW in
+release 1.2). Two clock pins miss the clock slew limit. The goal stands in ``signoff/pending`` with that
+figure after three attempts. Release 1.2 (run ``signoff-12``) remains the
+last signed-off release.
 
-* The RTL, frozen at commit 5f7a7ea, the self-checking testbench, the
-  reference model and its generated cases.
-* The flow from synthesis to the GDS, with the clock tree, global routing,
-  detailed routing in a session of its own, the timing ECO (repairs, then its
-  own routing session) and the threshold-swap stage, which ``make signoff``
-  runs from a clean checkout.
-* The hand-off views in ``views/``: the abstract LEF, Liberty at SS, TT and
-  FF (each written in a session with that corner alone), the functional and
-  scan shift SDC and the pin-order file. They were written by ``make views``
-  on an earlier build of the same flow (run ``route-6``) and equal the views
-  of the release build byte for byte. ``make views`` also writes the GDS,
-  the netlist and a SPEF for each corner.
-* The integration notes, the plan, the interface specification and the
-  design review.
+Changes
+-------
+
+* Clock gating (commit cbf26e9). Each QR stage has its own gate, and the
+  step 3 words wait in a 17-entry ring instead of a shift register. Each
+  lane holds its datapath stages for a slot without a candidate point or
+  outside the radius, and the residuals and squares of bits above the
+  serving order. The outputs are bit-exact as before, at 3,085 cycles per
+  1,000 tones. The plan describes the gates (section Clocks, resets and
+  modes).
+* A clock-enable bench (``tests/mld_gating_tb.sv``, five runs) tries the new
+  enables at their limits: every input spacing, drains, every set pair at
+  extreme and boundary radii, output stalls and core resets in mid-traffic.
+  It runs under ``coverage`` and ``mutants``.
+* The timing ECO gives an input port whose hold at FF reads under 20 ps a
+  hold buffer between its pin and its port buffer (262 ports in this
+  build), unless setup from the port is short.
+* The Liberty writer rebuilds every clock-to-output and combinational table
+  from the netlist at the pin's capacitance plus each load (run
+  ``views-2``), and ``make liberty-check`` compares every point of every
+  table, the early side of the outputs included.
+* The floorplan keeps the core fixed at RTL freeze, whatever the netlist's
+  area.
 
 What was run
 ------------
 
-* ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone at commit
-  1dbbfc7 with an empty build folder (run ``signoff-12``)::
+* ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of
+  commit 1531b88 beside the project folder, with an empty build folder (run
+  ``signoff-13``). The clone was brought to commit b00b2a3, which changes
+  only the views writer, the Liberty check, proofs and records, during its
+  detailed routing. The sign-off command ended::
 
-     SIGNOFF PASS mld: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+     SIGNOFF FAIL mld (not signed off): 26 passed; failed: clocks; open: rebuilt, goals; not applicable: frozen, antenna, levels, faults, record
 
-  ``lock`` is not applicable in a clone outside the project folder;
-  ``signoff lock`` in the project folder gave LOCK PASS.
-* In the same call, the project's checks on the same layout: scan shift
+  ``lock`` passed. ``rebuilt`` was open because the committed views were
+  release 1.2's; the views of this run were committed afterwards (commit
+  e6adad5), ``signoff run signoff/mld.toml --only
+  rebuilt`` on the same build then gave 7 of 7 equal.
+* In the same call, the project's checks on the same layout. Scan shift
   through all 16 chains of the final netlist, four-state reset on RTL and
-  netlist, the clock check at SS, TT and FF, the inside part of the port
-  paths, pin match on the layout, the LEF and the pin-order file, floorplan
-  and SLVT share, the Liberty models against the macro's own timing, and the
-  column of four at SS and FF. The figures are in the README and in
-  ``runs/signoff-12.rst``.
-* A second build from an empty build folder (run ``signoff-11``, started at
-  commit f5986bf, which differs from 1dbbfc7 only in ``views/`` and
-  ``signoff/pending``) gave equal databases and views and SIGNOFF PASS too.
-* ``make ci`` on a clean clone with an empty home folder, with the testbench,
-  coverage (100% of lines and branches) and mutants (28 of 30, 19 of 20 in
-  control).
-* ``make formal``: the proofs behind the three surviving mutants (run
-  ``mutants-2``), not run again for this release, since the RTL is unchanged.
-
-``signoff run signoff/mld.toml --release`` was run on this layout after the
-release (run ``release-1.2``). Every check but ``lock`` passed under the
-release bars (29 passed). ``lock`` failed only because the locked limits had
-by then gained the logic power goal of the next release.
+  netlist, the clock check at SS, TT and FF (insertion at most 339.9 ps,
+  skew at most 42.6 ps), the inside part of the port paths (at most
+  359.3 ps), pin match on the layout, the LEF and the pin-order file,
+  floorplan and SLVT share (21.3%), and the column of four at SS and FF
+  passed. The Liberty check failed on the early side of the output tables
+  only (up to 44.1 ps at SS), which is listed as open.
+* ``make ci`` on a clean clone with an empty home folder (commit b8c05dd):
+  testbench, coverage (100% of lines and branches), mutants (28 of 30, 17 of
+  20 in control by the testbench alone) and the flow through scan stitching.
+* ``make formal``: four proofs behind the four surviving mutants, all pass
+  (run ``mutants-3``).
+* The release bars were not applied to this layout, since its pending rows
+  fail them by definition. On release 1.2's layout they passed every check
+  but ``lock`` (run ``release-1.2``).
 
 What is open
 ------------
 
-* The hold margin is +1.1 ps at FF, from the scan input ``scan_in[11]``; see
-  the README's open items.
-* The timing ECO routes the wide trunk nets again, and most of them keep the
-  ECO's route rather than the routing stage's; see the README's open items.
+* Logic power, 59.7 mW against 57.0 mW. The QR draws 24.8 mW of it, and its
+  registers load twice for every tone (runs ``power-2`` and
+  ``signoff-13``).
+* Clock slew, 67.3 ps at TT against 60 ps on two pins, behind one gate copy
+  in the tone input whose registers lie up to 45 µm apart.
+* The Liberty models' early side: the earliest arrival at an output lies up
+  to 44.1 ps below the table at SS (run ``signoff-13``).
 
-Figures that involve the SRAMs rest on their typical-only views and are
-estimates.
+The power and the figures that involve the SRAMs rest on their typical-only
+views and are estimates.
