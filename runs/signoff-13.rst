@@ -16,7 +16,7 @@ b00b2a3 (``git pull``), which added the rebuilt Liberty writer
 (``flow/lib/views_corner.tcl``), the new Liberty check and records and
 proofs. No stage up to the GDS reads any of those files, and ``make``
 reran none. The views and the project's Liberty check of this run are
-therefore those of b00b2a3. Two helper jobs of 4 threads shared the machine
+therefore those of b00b2a3. Two other jobs of 4 threads shared the machine
 until about 01:20.
 
 ============================  ==========
