@@ -94,8 +94,8 @@ committed case files equal the generator's output, runs the testbench with
 coverage and mutants under the sign-off command, and takes the design through
 global placement and scan stitching with the floorplan, pin-match, bump and
 constraint checks and the sign-off command's early run. On a clean checkout
-with an empty home folder it took 12 minutes 40 seconds on this machine's 15
-cores (commit b8c05dd), beside a flow build.
+with an empty home folder it took 9 minutes 39 seconds on this machine's 15
+cores (commit bb9e71b).
 
 `make signoff` rebuilds the level from a clean checkout to the GDS in
 `build/mld/final/`, builds the hand-off views, runs `signoff run
