@@ -169,12 +169,14 @@ A beat is sent on a rising ``clk`` edge at which ``llr_valid`` and
 a reset of the ``clk`` domain, which drops ``llr_valid`` without a transfer
 (see Resets). ``llr_data`` and ``llr_last`` are not defined while ``llr_valid``
 is low. You can hold ``llr_ready`` low for any time, and the instance then stops
-taking tones once its buffers are full. No tone is lost.
+taking tones once its buffers are full. It takes at most 1,026 tones, which fill
+the four buffer halves of 256 and the two-entry input register. No tone is lost.
 
 Every tone gives exactly one beat, and beats leave in the order in which their
 tones were taken. ``llr_last`` is high on the beat of a tone that came with
 ``tone_last``. When the instance is idle and ``llr_ready`` is high, the beat of
-a one-tone segment is sent 76 ``clk`` cycles after the tone is taken.
+a one-tone segment is sent 76 ``clk`` cycles after the tone is taken at 4 and
+6 lanes, and 77 at 3 and 5.
 
 LLR *b* of the tone is an 8-bit two's-complement value in bits
 ``[8b+7:8b]``, in the range -127 to 127. A positive value favours bit *b* = 0.
@@ -217,7 +219,8 @@ Register map
 
 Offsets are address bits 11:0. Reset values are those after ``cfg_rst_n``,
 except for TONES and BEATS. These two are held in the ``clk`` domain, so
-``rst_n`` clears them and ``cfg_rst_n`` does not.
+``rst_n`` clears them and ``cfg_rst_n`` does not. In every register, bits not
+listed in its fields read 0 and ignore writes.
 
 =======  ===========  ======  ===========  =================================================
 Offset   Name         Access  Reset        Fields
@@ -235,9 +238,8 @@ Offset   Name         Access  Reset        Fields
 0x038    BEATS        RO      0x00000000   Beats sent, 32 bits, wrapping, as last captured
 =======  ===========  ======  ===========  =================================================
 
-Fields of SET0 to SET3 are given below. Bits not listed read 0 and ignore
-writes. The reset value selects QPSK for both layers, no shift and the largest
-radius, which prunes nothing.
+Fields of SET0 to SET3 are given below. The reset value selects QPSK for both
+layers, no shift and the largest radius, which prunes nothing.
 
 =======  ======  ==========================================================
 Bits     Field   Meaning
@@ -345,6 +347,8 @@ the write executes, which is the next ``cfg_clk`` edge. The copy holds every
 handshake before edge *S*. Handshakes on edge *S* and later are not in it.
 A read of TONES or BEATS issued after the B response of the CAPTURE write
 returns the new copy. STATUS.BUSY compares the live counts, not the copies.
+A read that executes on edge *k* sees the tones and beats up to ``clk`` edge
+*k* − 2.
 
 Resets
 ------
@@ -358,6 +362,8 @@ reset input low, and *R* the first edge that samples it high again.
 Edge                   What happens
 =====================  ==============================================================
 *E* to *E* + 2         Ports still work. A transfer on these edges is taken.
+                       On the ``n_`` and ``s_`` ports this departs from the AXI
+                       rule that valid outputs are low during reset.
 after *E* + 2          Every ready and valid output of the domain is low.
 *E* + 3 to *R* + 2     The logic behind the ports is reset, one edge at a time.
 after *E* + 3          ``s_irq`` is low (``cfg_clk`` domain only).
@@ -378,7 +384,7 @@ others cover a whole ``cfg_clk`` cycle for the ``clk`` domain's phase and
 event flops. If you drive a reset input from logic that is not synchronous to
 its clock, hold it low for 5 cycles, because the first sample can go either
 way. Until the first reset after power up reaches edge *E* + 2, every output is
-unknown.
+unknown, and ``s_irq`` until *E* + 3.
 
 Reset of the ``clk`` domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,14 +415,14 @@ master and your model of the instance below with it.
 
 * Every register returns to its reset value, except TONES and BEATS.
 * The AXI slave and both register slices drop any transaction in progress.
-  No response is sent for it.
+  No response is sent for it. A claimed write that executes on edge *E* + 2 or
+  earlier takes effect, CAPTURE included, even when its response is dropped.
 * IRQ_STATUS and IRQ_ENABLE clear, and ``s_irq`` falls after *E* + 3.
 * The ``clk`` domain keeps running. Segments that have already copied their set
-  keep the copy. From edge *E* + 3 on, the sets hold 0xFFFFF000 until you write
-  them, and a segment that starts in that time copies this value.
-* Beats sent while the domain is in reset set no IRQ_STATUS bit. For a beat sent
-  in the last ``cfg_clk`` cycle before *R* + 3, whether it sets its bit is not
-  defined.
+  keep the copy. After edge *E* + 3 the sets hold 0xFFFFF000 until you write
+  them, and a segment whose first tone is taken after *E* + 3 copies this value.
+* A beat sent from edge *E* + 3 up to the ``clk`` edge before *R* + 2 sets no
+  IRQ_STATUS bit. A beat sent on *R* + 2 or later sets its bit.
 
 Requests that meet
 ------------------

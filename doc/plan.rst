@@ -6,7 +6,7 @@ ASAP7 macro that the modem die abuts four times in a column, one instance per
 downlink layer. Each instance covers its layer across up to three aggregated
 100 MHz carriers at 30 kHz spacing. It runs at 1105.92 MHz with 4 enumerator
 lanes, contains about 129,000 standard cells and six SRAM macros on a die of
-252.666 × 189.540 µm, and is signed off as one flat level named ``mld``. The
+252.774 × 189.540 µm, and is signed off as one flat level named ``mld``. The
 ports and registers are specified in the interface document.
 
 Data flow and units
@@ -50,9 +50,11 @@ takes T = ⌈12 / LANES⌉ cycles in the demapper, so 4 lanes give T = 3. Four i
 the smallest lane count that meets the rate of the workload below. With 3
 lanes (T = 4) the testbench workload measured 4,085 cycles per 1,000 tones
 against the limit of 4,018 (run ``lanes-3``), because the fill and QR latency
-of the first half come on top of 4 cycles a tone. Six lanes (T = 2) would
-need a QR at an initiation interval of 1, or factor writes that follow the
-demapper's reads address by address.
+of the first half come on top of 4 cycles a tone. Six lanes (T = 2) miss the
+requirement's two cycles a tone, because the QR reads a tone every 2 cycles:
+the formula of section Throughput bounds full halves at (512 + L_qr) / 256,
+about 2.21 cycles a tone. Meeting it would need a QR at an initiation interval
+of 1, or factor writes that follow the demapper's reads address by address.
 
 Every SRAM output is registered before any logic, because the platform's
 views are typical only (218 ps clock to output, 50 ps setup and hold). SRAM
@@ -311,8 +313,9 @@ flight, a FIFO entry is free, so the demapper pipeline never stalls. With
 ``llr_ready`` high, full rate needs a depth of at least ⌈L_loop / T⌉ entries,
 where L_loop is the cycles from issuing a tone to the return of its credit
 (``DM_LATENCY`` plus 4 cycles when the beat leaves at once). ``DM_LATENCY``
-is 8 + T + 2 = 13 cycles at 4 lanes, so L_loop is 17 cycles and the FIFO has
-⌈17 / 3⌉ = 6 entries, the output register included.
+is 8 + T + 2 cycles up to four lanes and 8 + T + 3 above, where the minimum
+tree has a third level. At 4 lanes it is 13 cycles, so L_loop is 17 cycles
+and the FIFO has ⌈17 / 3⌉ = 6 entries, the output register included.
 
 Throughput
 ----------
@@ -515,7 +518,8 @@ fixed from the first synthesis instead (run ``synth-1``). It has 128,627 cells,
 with 17,485 flops and 51 clock gates, in about 17,850 µm², so cells and SRAMs
 take about 24,870 µm² and the core needs 46,933 µm² at 53%. At 4:3, on whole
 rows and sites, the core is 250.506 × 187.380 µm, and with 1.08 µm on each
-side the die is 252.666 × 189.540 µm.
+side the die is 252.666 × 189.540 µm. This was the first estimate; the outline
+fixed at RTL freeze (section RTL freeze), 252.774 × 189.540 µm, replaced it.
 
 The cell count is far above the 50,000 cells that the requirements estimate.
 ASAP7 cells are small (0.14 µm² on average here), so the area, not the count,

@@ -206,6 +206,9 @@ What else remains:
 - The three-carrier rate needs four lanes. Three lanes measured 4,085 cycles
   per 1,000 tones (run `lanes-3`). The design has about 137,000 cells,
   within the locked limit.
+- Six lanes miss the requirement's two cycles a tone, because the QR reads a
+  tone every 2 cycles: the plan's Throughput formula bounds full halves at
+  (512 + L_qr) / 256, about 2.21 cycles a tone.
 - The chain on `cfg_clk` holds 351 flops against 1,143 or 1,144 on each
   `clk` chain, because a chain holds one clock domain only.
 - The units are not fenced. The plan's data-flow regions, measured at
