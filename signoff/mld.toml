@@ -27,7 +27,7 @@ name = "fakeram_256x128"
 name = "fakeram_256x64"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the plain flops at the floorplan, and the chains are stitched after global placement. The RTL only declares the scan ports and ties scan_out low."
@@ -38,8 +38,8 @@ macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 1.8
 
 [[retimed]]
-registers = ["g_lane[*].u_lane.slots[*]"]
-reason = "Synthesis removes or merges some bits of the slot descriptors that each lane copy registers. Bits 7, 15 and 23 (the slot-0 flag) are constant in every lane, 1 in lane 0's bit 7 and 0 elsewhere, as the synthesis log states. Lane 0's bit 14 and lane 1's bits 6 and 14 (the exists bits of slots 4, 1 and 5) are constant 1, and lane 0's bits 16 to 18 equal bits 8 to 10 (slots 4 and 8 share a real position of 0) and merge with them. These follow from the descriptor logic and are missing from the netlist. The next states of the lanes' exists_q and keep_q, which they feed, rest on the random runs."
+registers = ["g_lane[0].u_lane.slots[7]", "g_lane[0].u_lane.slots[14]", "g_lane[1].u_lane.slots[6]", "g_lane[1].u_lane.slots[14]"]
+reason = "These four bits of the lanes' slot descriptors are constant 1, and synthesis replaces their registers with the constant: lane 0's bit 7 is the slot-0 flag of its first slot, and lane 0's bit 14 and lane 1's bits 6 and 14 are the exists bits of slots 4, 1 and 5, whose positions (0, 1), (1, 0) and (1, 1) lie inside the QPSK raster. The proof pairs the other descriptor bits that synthesis removes or merges by itself: the slot-0 flags that are constant 0, and lane 0's bits 16 to 18, equal to bits 8 to 10. The next states of lane 0's and lane 1's exists_q and keep_q, which these four feed, rest on the random runs."
 
 # Hand-off views, written by make views from the final layout
 [[rebuilt]]

@@ -41,6 +41,12 @@ puts "synth: [llength $kit_instances] kit cells instantiated in the wrappers"
 puts "synth: coarse"
 synth -flatten -noabc -top $design -run :fine
 
+# Hide the names that flattening gives to variables of unnamed procedural blocks
+# The reader names such a variable $N.name, and flattening makes it public, as in
+# g_lane[0].u_lane.$190.rows. Where the variable carries a register's value, the
+# register's net would take that name, and its flop would lose the RTL's name.
+yosys rename -hide {w:*.$*}
+
 # Map to generic gates
 # Adders and comparators get a Kogge-Stone carry tree, and no full-adder cells are inferred.
 puts "synth: fine"
