@@ -198,8 +198,21 @@ foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical *
   if {$degradation <= 25} {
     continue
   }
-  set sink_inst [$db_block findInst [get_full_name [get_cells -of_objects $pin]]]
-  set driver_inst [$db_block findInst [get_full_name [get_cells -of_objects $driver]]]
+  # The instances are taken from the timer's objects, since a name with escaped characters is not found by name.
+  set sink_cell [get_cells -quiet -of_objects $pin]
+  set driver_cell [get_cells -quiet -of_objects $driver]
+  if {$sink_cell eq "" || $driver_cell eq ""} {
+    puts [format "eco: %s clock slew degraded %.1f ps along its wire, not split: no instance at one end" \
+      [get_full_name $pin] $degradation]
+    continue
+  }
+  set sink_inst [sta::sta_to_db_inst $sink_cell]
+  set driver_inst [sta::sta_to_db_inst $driver_cell]
+  if {$sink_inst eq "NULL" || $driver_inst eq "NULL"} {
+    puts [format "eco: %s clock slew degraded %.1f ps along its wire, not split: %s or %s is not in the database" \
+      [get_full_name $pin] $degradation [get_full_name $sink_cell] [get_full_name $driver_cell]]
+    continue
+  }
   set sink_box [$sink_inst getBBox]
   set driver_box [$driver_inst getBBox]
   set x [expr {([$sink_box xMin] + [$driver_box xMin]) / 2.0 / $dbu}]
