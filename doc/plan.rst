@@ -203,7 +203,10 @@ or repeat another bit at four lanes, and synthesis removes them (run
 4, 1 and 5 exist at every modulation, since their positions (0, 1), (1, 0) and
 (1, 1) lie inside the QPSK raster. Slots 4 and 8 of lane 0 both take a real
 position of 0, so their real magnitude and sign bits are equal, and the
-registers of slot 8 merge with those of slot 4.
+registers of slot 8 merge with those of slot 4. The sign-off's equivalence
+check pairs the constant-0 flags and the merged bits by itself. The four
+constant-1 bits (lane 0's bits 7 and 14, lane 1's bits 6 and 14) have no
+register in the netlist, and its ``[[retimed]]`` entry lists those four alone.
 
 Metrics
 ~~~~~~~

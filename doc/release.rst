@@ -81,6 +81,14 @@ What is open
   in the tone input whose registers lie up to 45 µm apart.
 * The Liberty models' early side: the earliest arrival at an output lies up
   to 44.1 ps below the table at SS (run ``signoff-13``).
+* The equivalence checks. ``equiv`` and ``rtl`` passed in run
+  ``signoff-13`` under waivers wider than their reasons: every bit of the
+  lanes' slot descriptors (96 bits, where four have no register) and
+  ``test_mode`` held at 0. With the waivers narrowed to their reasons, this
+  release's netlist fails ``rtl`` on 84 of 18,021 registers, since its
+  synthesis named 236 flops after local variables of the RTL (run
+  ``equiv-1``, on the floorplan database of the same synthesis). The flow
+  at the head keeps the RTL's names, and its layout is not this release's.
 
 The power and the figures that involve the SRAMs rest on their typical-only
 views and are estimates.

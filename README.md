@@ -22,6 +22,16 @@ after three attempts, and two clock pins miss the slew limit. Both stand in
 `signoff/pending` with their figures and causes. Release 1.2 (run
 `signoff-12`, commit 1dbbfc7) is the last signed-off release.
 
+The flow at the head of the repository no longer builds release 1.3's
+layout. The sign-off configuration's equivalence waivers were wider than
+their reasons, and narrowing them showed that synthesis named 236 flops
+after local variables of the RTL, so that the `rtl` check could not pair
+them. Synthesis now keeps the RTL's register names (commit 86b4df2), which
+changes the netlist and the layout, and the timing ECO no longer stops on a
+clock wire whose register has a bracket in its top-level name (commit
+6ffd609). Run `equiv-1` gives the checks on both netlists. A full sign-off
+of a layout from the head has not been run.
+
 ![Layout of mld](runs/signoff-13.png)
 
 Routed layout of the release, built from an empty build folder in run
@@ -51,6 +61,7 @@ an empty build folder) unless the row names another run.
 | Bit-exact LLRs | every beat equals the model | 16 of 16 bench items pass on the RTL, and the netlists in `gatesim`; the clock-enable bench's five runs pass | `signoff-13` (`bench`, `gatesim`, `coverage`) |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff-13` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 by the testbench and 18 with the clock-enable bench; the 4 survivors are proved harmless in `formal/` | `signoff-13`, `mutants-3` |
+| Netlist against the synthesized netlist and the RTL (`equiv`, `rtl`) | every register proved, waivers only where their reasons hold | release 1.3: both pass, but under a waiver on all 96 slot descriptor bits and with `test_mode` held at 0; with the waivers narrowed to their reasons its netlist fails `rtl` (84 of 18,021 registers, unpaired flops named after local variables); layout of the head (commit 6ffd609, database after the timing ECO's edits): `equiv` passes (17,512 of 17,512 registers), `rtl` passes 7 of 7 (17,982 of 17,985 registers proved, 3 on random runs) with the narrowed waivers | `signoff-13`, `equiv-1` |
 | Cells | about 50,000 (estimate), lock 100,000 | 127,949 synthesized, 137,015 placed | `signoff-13` |
 | Die area | at most 47,911 um2, 4:3 at 53% | 252.774 x 189.540 um, 47,911 um2 | `signoff-13`, 1531b88 |
 | SLVT share | at most 35% of cells | 21.3% (29,245 of 137,015) | `signoff-13` layout, `scripts/check_floorplan.tcl` |
@@ -176,6 +187,16 @@ Release 1.3 is not signed off. `signoff/pending` holds three rows:
   close it.
 
 What else remains:
+
+- The equivalence waivers now name only what their reasons give: the four
+  slot descriptor bits that are constant 1 (`[[retimed]]`) and the scan
+  enable (`[[inserted]]`). On release 1.3's netlist those entries fail
+  `rtl`, since its synthesis named 236 flops after local variables (run
+  `equiv-1`, at its floorplan database). The head's synthesis keeps the
+  names; its layout has not been signed off in full. In `rtl`, 3 QR
+  registers (`u_qr.g_s12[0].stage_in[20]`, `u_qr.g_s12[1].stage_in[21]`,
+  `u_qr.hold_q[16]`) are undecided by the proof and rest on 20,000 random
+  cycles, which no waiver reaches.
 
 - The hold slack at FF is +5.0 ps, on an internal shift path. Every input
   whose hold at FF read under 20 ps in the timing ECO got a hold buffer at
