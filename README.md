@@ -106,7 +106,9 @@ coverage and mutants under the sign-off command, and takes the design through
 global placement and scan stitching with the floorplan, pin-match, bump and
 constraint checks and the sign-off command's early run. On a clean checkout
 with an empty home folder it took 9 minutes 39 seconds on this machine's 15
-cores (commit bb9e71b).
+cores (commit bb9e71b), and 22 minutes 14 seconds beside two layout builds
+of 8 threads each (commit 86b4df2, the last commit that changed a file that
+CI reads).
 
 `make signoff` rebuilds the level from a clean checkout to the GDS in
 `build/mld/final/`, builds the hand-off views, runs `signoff run
