@@ -328,6 +328,26 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - \-
      - 127,949 and 127,918 synthesized
      - \-
+   * - ``signoff-14``
+     - 86b4df2, empty build folder, resumed at 6ffd609 in the ECO; views and checks at c39b614
+     - ``make signoff``: SIGNOFF FAIL (``rebuilt``, views not yet committed), clock slew and logic power open
+     - +5.2
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 137,348
+     - 47,911 die
+   * - ``signoff-15``
+     - c39b614, clean checkout, empty build folder (brought to 50511b9, views)
+     - one ``make signoff``: SIGNOFF OPEN, 27 pass; clock slew and logic power pending
+     - +5.2
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 137,348
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
@@ -341,7 +361,7 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_,
 `signoff-9 <signoff-9.rst>`_, `signoff-10 and the routing repeat tests <signoff-10.rst>`_,
 `route-6 <route-6.rst>`_, `signoff-11 and signoff-12 <signoff-12.rst>`_,
-`release-1.2 <release-1.2.rst>`_, `power-1 <power-1.rst>`_, `power-2 <power-2.rst>`_, `mutants-3 <mutants-3.rst>`_, `fence-1 <fence-1.rst>`_, `views-2 <views-2.rst>`_, `signoff-13 <signoff-13.rst>`_, `equiv-1 <equiv-1.rst>`_.
+`release-1.2 <release-1.2.rst>`_, `power-1 <power-1.rst>`_, `power-2 <power-2.rst>`_, `mutants-3 <mutants-3.rst>`_, `fence-1 <fence-1.rst>`_, `views-2 <views-2.rst>`_, `signoff-13 <signoff-13.rst>`_, `equiv-1 <equiv-1.rst>`_, `signoff-14 and signoff-15 <signoff-15.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the
