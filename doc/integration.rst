@@ -53,8 +53,8 @@ Each clock-to-output table is indexed by the load on the pin plus the pin's
 own capacitance, which your timer adds, and gives the macro's latest arrival
 and slew at the pin, through its own port wire, at that load. The same
 table serves your hold checks, but the earliest arrival at an output lies
-below it by up to 44.1 ps at SS, 30.9 ps at TT and 26.2 ps at FF (run
-``signoff-13``), so the models read the outputs late for hold. Time hold on the
+below it by up to 45.2 ps at SS, 32.9 ps at TT and 28.5 ps at FF (run
+``signoff-14``), so the models read the outputs late for hold. Time hold on the
 outputs with the netlist and its SPEF, or allow that margin. The setup and
 hold values at the inputs hold for the constraints' ``BUFx2_ASAP7_75t_R``
 drive.
@@ -105,22 +105,26 @@ instance's registers to its neighbour's.
 =======  ======  ===================  ========
 Clock    Corner  Earliest to latest   Mean
 =======  ======  ===================  ========
-clk      SS      297.3 to 339.9 ps    318.4 ps
-clk      TT      235.5 to 268.9 ps    251.7 ps
-clk      FF      200.9 to 232.7 ps    216.9 ps
-cfg_clk  SS      298.4 to 328.5 ps    317.6 ps
-cfg_clk  TT      233.3 to 253.8 ps    246.8 ps
-cfg_clk  FF      197.9 to 215.2 ps    207.8 ps
+clk      SS      295.5 to 346.3 ps    317.7 ps
+clk      TT      230.7 to 273.5 ps    250.9 ps
+clk      FF      196.0 to 235.2 ps    216.1 ps
+cfg_clk  SS      294.5 to 349.5 ps    310.4 ps
+cfg_clk  TT      221.5 to 275.9 ps    242.9 ps
+cfg_clk  FF      182.3 to 237.3 ps    205.9 ps
 =======  ======  ===================  ========
 
-These figures are from the released layout (run ``signoff-13``), with its own
+These figures are from the released layout (run ``signoff-14``, whose
+database equals that of run ``signoff-15``), with its own
 extraction, measured by ``scripts/clock_check.tcl`` in the functional mode
 as late arrivals, with the 5% late derate. They lie above the mean arrivals
-that sign-off reports, which are midway between early and late: 294.9 ps
-for ``clk`` and 295.9 ps for ``cfg_clk`` at SS, 201.8 and 194.5 ps at FF.
+that sign-off reports, which are midway between early and late: 294.2 ps
+for ``clk`` and 289.2 ps for ``cfg_clk`` at SS, 201.1 and 192.6 ps at FF.
 Every register and SRAM clock pin is within the 350 ps that the
-requirements set, and the skew is at most 42.6 ps. Two register clock pins
-in the tone input have 67.3 ps of clock slew at TT, over the 60 ps limit.
+requirements set, the latest ``cfg_clk`` pin by 0.5 ps, and the skew is at
+most 54.9 ps. Eight register clock pins have more clock slew at TT than the
+60 ps limit, up to 94.1 ps on five ``cfg_clk`` registers of the south
+forwarding, the reset synchronizer's first stage and two tone input
+registers.
 
 Resets
 ------
@@ -160,9 +164,9 @@ VDD   13.887, 32.270            50 µm              5 × 3
 VSS   38.887, 57.270            50 µm              5 × 3
 ====  ========================  =================  =====
 
-On the testbench workload at TT (run ``signoff-13``), the macro draws
-94.0 mW, of which 34.3 mW is the SRAMs' own figure and 59.7 mW the logic
-(66.9 mW in release 1.2). The static drop is 1.63% on VDD (11.4 mV) and
+On the testbench workload at TT (run ``signoff-15``), the macro draws
+94.5 mW, of which 34.3 mW is the SRAMs' own figure and 60.1 mW the logic
+(66.9 mW in release 1.2). The static drop is 1.52% on VDD (10.6 mV) and
 1.28% on VSS (8.95 mV). The macro
 is allowed 2% per rail, which is its own share of the supply budget, so the
 drop of your grid and package up to these feed points adds to it.
@@ -185,8 +189,8 @@ On the ``n_`` and ``s_`` ports your side is the neighbouring instance. The
 macro keeps the inside part of every ``n_`` and ``s_`` path within 630 ps of
 the mean arrival, so an abutted pair needs at most 2 × 630 + 27 = 1,287 ps of
 the 1,808.45 ps period. ``scripts/port_inside.tcl`` measures the inside part
-on the layout, and it read at most 359.3 ps (``s_rready``, on the layout
-of run ``signoff-13``).
+on the layout, and it read at most 373.2 ps (``s_rready``, on the layout
+of run ``signoff-14``).
 
 ``make column-check`` times the column itself from the views. It writes a
 netlist of four instances ``u0`` to ``u3``, in which each instance's ``s_``
@@ -202,17 +206,17 @@ the setup and hold values, which hold the capturing instance's insertion at
 nominal.
 
 On the views of the released layout the column closes with wide margins
-(run ``signoff-13``):
+(run ``signoff-14``):
 
 ==========  ===========  ==========  ===========  ==========
 Direction   Setup at SS  Hold at SS  Setup at FF  Hold at FF
 ==========  ===========  ==========  ===========  ==========
-Southward   +1,240.2 ps  +215.5 ps   +1,496.1 ps  +94.0 ps
-Northward   +1,343.5 ps  +218.4 ps   +1,552.4 ps  +106.9 ps
-Interrupt   +1,371.0 ps  +313.3 ps   +1,568.9 ps  +151.1 ps
+Southward   +1,213.7 ps  +207.1 ps   +1,491.4 ps  +85.0 ps
+Northward   +1,332.9 ps  +180.4 ps   +1,562.9 ps  +101.2 ps
+Interrupt   +1,370.5 ps  +305.8 ps   +1,572.7 ps  +148.2 ps
 ==========  ===========  ==========  ===========  ==========
 
-The worst link takes 541.2 ps at SS from the edge at its clock pin to the
+The worst link takes 567.8 ps at SS from the edge at its clock pin to the
 setup of the neighbour. The run assumes that all four instances see the same
 clock edge, so any ``cfg_clk`` skew along the column comes out of these
 slacks. The setup and hold values of the models hold the capturing

@@ -794,8 +794,8 @@ and 27 ps of uncertainty.
      - 3,085 (limit 4,018)
      - ``test=workload``
    * - Logic power on the workload at TT
-     - 59.7 mW (66.9 mW before the clock gating of release 1.3)
-     - ``signoff-13``
+     - 60.1 mW (66.9 mW before the clock gating of release 1.3)
+     - ``signoff-15``
    * - Cycles per 1,000 tones, 3 lanes
      - 4,085
      - ``lanes-3``

@@ -1,72 +1,72 @@
-Rumba-MLD release 1.3
-=====================
+Rumba-MLD release 1.3.1
+=======================
 
-Release 1.3 of the ``mld`` macro cuts the logic power with clock gating in
-the QR preprocessor and the lanes, keeps a hold margin at the input ports,
-and hands over Liberty models whose output tables are rebuilt from the
-netlist. Its layout is the one that ``make signoff`` built from a clean
-checkout of commit 1531b88 with an empty build folder (run ``signoff-13``),
-which gave SIGNOFF FAIL: 26 checks passed, ``clocks`` failed on the clock
-slew of 2 of 17,512 pins, and ``goals`` and ``rebuilt`` were open.
+Release 1.3.1 of the ``mld`` macro has the RTL of release 1.3 and a new
+layout. Its synthesis keeps the RTL's register names through flattening, so
+that the sign-off's equivalence proof pairs every register of the netlist
+with the RTL under waivers that name only what their reasons give. Its
+layout is the one that ``make signoff`` built from a clean checkout of
+commit c39b614 with an empty build folder (run ``signoff-15``), which gave
+SIGNOFF OPEN: 27 checks passed, and ``clocks`` (clock slew) and ``goals``
+(logic power) are open, both on the pending list.
 
-Release 1.3 is not signed off. The locked limits ask for at most 57.0 mW of
-logic power on the workload, and the layout draws 59.7 mW (66.9 mW in
-release 1.2). Two clock pins miss the clock slew limit. The goal stands in ``signoff/pending`` with that
-figure after three attempts. Release 1.2 (run ``signoff-12``) remains the
-last signed-off release.
+Release 1.3.1 is not signed off. The locked limits ask for at most 57.0 mW of
+logic power on the workload, and the layout draws 60.1 mW (59.7 mW on
+release 1.3's layout, 66.9 mW in release 1.2). Eight clock pins miss the
+clock slew limit, up to 94.1 ps at TT against 60 ps. Both stand in
+``signoff/pending`` with their figures and causes. Release 1.2 (run
+``signoff-12``) remains the last signed-off release.
 
-Changes
--------
+Changes from release 1.3
+------------------------
 
-* Clock gating (commit cbf26e9). Each QR stage has its own gate, and the
-  step 3 words wait in a 17-entry ring instead of a shift register. Each
-  lane holds its datapath stages for a slot without a candidate point or
-  outside the radius, and the residuals and squares of bits above the
-  serving order. The outputs are bit-exact as before, at 3,085 cycles per
-  1,000 tones. The plan describes the gates (section Clocks, resets and
-  modes).
-* A clock-enable bench (``tests/mld_gating_tb.sv``, five runs) tries the new
-  enables at their limits: every input spacing, drains, every set pair at
-  extreme and boundary radii, output stalls and core resets in mid-traffic.
-  It runs under ``coverage`` and ``mutants``.
-* The timing ECO gives an input port whose hold at FF reads under 20 ps a
-  hold buffer between its pin and its port buffer (262 ports in this
-  build), unless setup from the port is short.
-* The Liberty writer rebuilds every clock-to-output and combinational table
-  from the netlist at the pin's capacitance plus each load (run
-  ``views-2``), and ``make liberty-check`` compares every point of every
-  table, the early side of the outputs included.
-* The floorplan keeps the core fixed at RTL freeze, whatever the netlist's
-  area.
+* Synthesis hides the names that flattening makes public for local
+  variables of unnamed always_comb blocks (commit 86b4df2). Release 1.3's
+  netlist named 236 flops after them, and the ``rtl`` check could not pair
+  some of those (run ``equiv-1``). The netlist keeps the same 17,512 flops,
+  with 127,918 cells against 127,949.
+* The equivalence waivers name only what their reasons give: four slot
+  descriptor bits that are constant 1 and have no register
+  (``[[retimed]]``, in place of all 96 descriptor bits), and ``scan_en``
+  held at 0 for the scan insertion (``[[inserted]]``, which held
+  ``test_mode`` as well).
+* The timing ECO takes a split clock wire's instances from the timer's
+  objects, since a register name with brackets at the top level was not
+  found by name (commit 6ffd609).
+* The hand-off views in ``views/`` are this layout's (commit 50511b9). The
+  LEF and the pin order are unchanged; the Liberty models' tables and the
+  SDC's reference pins follow the new netlist.
 
 What was run
 ------------
 
 * ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of
-  commit 1531b88 beside the project folder, with an empty build folder (run
-  ``signoff-13``). The clone was brought to commit b00b2a3, which changes
-  only the views writer, the Liberty check, proofs and records, during its
-  detailed routing. The sign-off command ended::
+  commit c39b614 beside the project folder, with an empty build folder (run
+  ``signoff-15``). The clone was brought to commit 50511b9, which commits
+  the views, during its detailed routing. The sign-off command ended::
 
-     SIGNOFF FAIL mld (not signed off): 26 passed; failed: clocks; open: rebuilt, goals; not applicable: frozen, antenna, levels, faults, record
+     SIGNOFF OPEN mld (not signed off): 27 passed; open: clocks, goals; not applicable: frozen, antenna, levels, faults, record
 
-  ``lock`` passed. ``rebuilt`` was open because the committed views were
-  release 1.2's; the views of this run were committed afterwards (commit
-  e6adad5), ``signoff run signoff/mld.toml --only
-  rebuilt`` on the same build then gave 7 of 7 equal.
-* In the same call, the project's checks on the same layout. Scan shift
+  ``lock`` passed, and ``equiv`` and ``rtl`` passed with the narrowed
+  waivers; in ``rtl``, 3 of 54,413 compare points in the QR rest on 20,000
+  random cycles.
+* The project's checks on the same layout, from run ``signoff-14``, whose
+  final database, netlist, parasitics and views equal this run's byte for
+  byte (the SPEF but for its date). Scan shift
   through all 16 chains of the final netlist, four-state reset on RTL and
-  netlist, the clock check at SS, TT and FF (insertion at most 339.9 ps,
-  skew at most 42.6 ps), the inside part of the port paths (at most
-  359.3 ps), pin match on the layout, the LEF and the pin-order file,
-  floorplan and SLVT share (21.3%), and the column of four at SS and FF
+  netlist, the clock check at SS, TT and FF (insertion at most 349.5 ps,
+  skew at most 54.9 ps), the inside part of the port paths (at most
+  373.2 ps), pin match on the layout, the LEF and the pin-order file,
+  floorplan and SLVT share (22.9%), and the column of four at SS and FF
   passed. The Liberty check failed on the early side of the output tables
-  only (up to 44.1 ps at SS), which is listed as open.
-* ``make ci`` on a clean clone with an empty home folder (commit b8c05dd):
+  only (up to 45.2 ps at SS), which is listed as open.
+* Run ``signoff-14`` is a build of the same flow, resumed after the ECO
+  fix; its views are the committed ones.
+* ``make ci`` on a clean clone with an empty home folder (commit 50511b9):
   testbench, coverage (100% of lines and branches), mutants (28 of 30, 17 of
   20 in control by the testbench alone) and the flow through scan stitching.
-* ``make formal``: four proofs behind the four surviving mutants, all pass
-  (run ``mutants-3``).
+* ``make formal`` was not run again, since the RTL is release 1.3's; its
+  four proofs passed on that RTL (run ``mutants-3``).
 * The release bars were not applied to this layout, since its pending rows
   fail them by definition. On release 1.2's layout they passed every check
   but ``lock`` (run ``release-1.2``).
@@ -74,21 +74,19 @@ What was run
 What is open
 ------------
 
-* Logic power, 59.7 mW against 57.0 mW. The QR draws 24.8 mW of it, and its
-  registers load twice for every tone (runs ``power-2`` and
-  ``signoff-13``).
-* Clock slew, 67.3 ps at TT against 60 ps on two pins, behind one gate copy
-  in the tone input whose registers lie up to 45 µm apart.
-* The Liberty models' early side: the earliest arrival at an output lies up
-  to 44.1 ps below the table at SS (run ``signoff-13``).
-* The equivalence checks. ``equiv`` and ``rtl`` passed in run
-  ``signoff-13`` under waivers wider than their reasons: every bit of the
-  lanes' slot descriptors (96 bits, where four have no register) and
-  ``test_mode`` held at 0. With the waivers narrowed to their reasons, this
-  release's netlist fails ``rtl`` on 84 of 18,021 registers, since its
-  synthesis named 236 flops after local variables of the RTL (run
-  ``equiv-1``, on the floorplan database of the same synthesis). The flow
-  at the head keeps the RTL's names, and its layout is not this release's.
+* Logic power, 60.1 mW against 57.0 mW. The QR draws 24.7 mW of it, and
+  its registers load twice for every tone (runs ``power-2`` and
+  ``signoff-15``).
+* Clock slew, 94.1 ps at TT against 60 ps on eight pins: five ``cfg_clk``
+  registers of the south forwarding behind one delay buffer of the tree
+  whose own output is over the limit, the reset synchronizer's first stage
+  98 µm from its buffer, and two tone input registers 42 µm from their gate
+  copies. The ECO's split of leaf wires takes none of them.
+* The Liberty models' early side: the earliest arrival at an output lies
+  up to 45.2 ps below the table at SS (run ``signoff-14``).
+* Clock insertion: the latest ``cfg_clk`` register, one of the
+  ``forward_rdata`` registers behind the ECO's split buffers, is 0.5 ps
+  under the 350 ps limit at SS.
 
 The power and the figures that involve the SRAMs rest on their typical-only
 views and are estimates.

@@ -7,35 +7,32 @@ interferer, triangularizes the channel, enumerates up to 12 interferer
 hypotheses in four lanes, and emits 8-bit LLRs for QPSK to 256-QAM. The modem
 die abuts four instances in a column.
 
-This is release 1.3 of the macro. It adds clock gating for power in the QR
-preprocessor and the lanes, a hold margin at the input ports, and Liberty
-models whose output tables are rebuilt from the netlist. Its layout was
-built by one `make signoff` from a clean checkout of commit 1531b88 with an
-empty build folder, beside the project folder so that the locked files were
-compared (run `signoff-13`). The sign-off command gave **SIGNOFF FAIL**:
-26 checks passed, `clocks` failed on the clock slew of 2 of 17,512 pins
-(67.3 ps at TT against 60), and `goals` and `rebuilt` were open.
+This is release 1.3.1 of the macro. It has release 1.3's RTL, which adds
+clock gating for power in the QR preprocessor and the lanes, a hold margin
+at the input ports, and Liberty models whose output tables are rebuilt from
+the netlist. Release 1.3.1 synthesizes that RTL with the RTL's register names
+kept through flattening, so that the sign-off's equivalence proof pairs every
+register with the waivers narrowed to their reasons (run `equiv-1`), and
+its layout is new. It was built by one `make signoff` from a clean checkout
+of commit c39b614 with an empty build folder, beside the project folder so
+that the locked files were compared (run `signoff-15`). The sign-off command
+gave **SIGNOFF OPEN**:
+27 checks passed, and `clocks` (the clock slew of 8 of 17,512 pins, 94.1 ps
+at TT against 60) and `goals` (logic power) are open, both on the pending
+list.
 
-**Release 1.3 is not signed off.** Its logic power is 59.7 mW on the
-workload against the goal of at most 57.0 mW (66.9 mW in release 1.2),
-after three attempts, and two clock pins miss the slew limit. Both stand in
-`signoff/pending` with their figures and causes. Release 1.2 (run
-`signoff-12`, commit 1dbbfc7) is the last signed-off release.
+**Release 1.3.1 is not signed off.** Its logic power is 60.1 mW on the
+workload against the goal of at most 57.0 mW (59.7 mW on release 1.3's
+layout, 66.9 mW in release 1.2), and eight clock pins miss the slew limit,
+up to 94.1 ps at TT against 60 (two pins and 67.3 ps on release 1.3's
+layout). Both stand in `signoff/pending` with their figures and causes.
+Release 1.2 (run `signoff-12`, commit 1dbbfc7) is the last signed-off
+release.
 
-The flow at the head of the repository no longer builds release 1.3's
-layout. The sign-off configuration's equivalence waivers were wider than
-their reasons, and narrowing them showed that synthesis named 236 flops
-after local variables of the RTL, so that the `rtl` check could not pair
-them. Synthesis now keeps the RTL's register names (commit 86b4df2), which
-changes the netlist and the layout, and the timing ECO no longer stops on a
-clock wire whose register has a bracket in its top-level name (commit
-6ffd609). Run `equiv-1` gives the checks on both netlists. A full sign-off
-of a layout from the head has not been run.
-
-![Layout of mld](runs/signoff-13.png)
+![Layout of mld](runs/signoff-15.png)
 
 Routed layout of the release, built from an empty build folder in run
-`signoff-13`. SRAMs are dark grey, the QR red,
+`signoff-15`. SRAMs are dark grey, the QR red,
 the lanes blue, cyan, green and violet, the minimum trees orange, the LLR
 unit pink, the tone and factor buffer registers brown, configuration black
 and other logic light grey.
@@ -45,49 +42,54 @@ and other logic light grey.
 Times are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a
 row says otherwise. SRAM timing and power rest on the kit's typical-only
 views, so figures that involve them are estimates. Every figure is from the
-layout of run `signoff-13` (a clean checkout of commit 1531b88, built from
-an empty build folder) unless the row names another run.
+layout of run `signoff-15` (a clean checkout of commit c39b614, built from
+an empty build folder) unless the row names another run. The project's own
+checks are from run `signoff-14`, a build of the same flow whose final
+database, netlist, parasitics and views equal `signoff-15`'s byte for byte
+(the SPEF but for its date); `signoff-15`'s own project checks were stopped
+after 18 minutes, in the Liberty check, with every check up to it passing
+and equal to `signoff-14`'s.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, from an empty build folder | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass, `clocks` fails (clock slew), `goals` and `rebuilt` open | `signoff-13`, 1531b88 |
-| Logic power (`power_mw` less `macro_power_mw`) | at most 57.0 mW | **59.7 mW** at TT on the workload (66.9 mW in release 1.2); pending | `signoff-13`, 1531b88 |
-| Core clock setup | 904.225 ps | +6.0 ps at SS | `signoff-13`, 1531b88 |
-| Hold at SS, TT and FF | no miss | +5.0 ps at FF, +13.9 ps at TT, +22.5 ps at SS; every input port path at least as much | `signoff-13`, 1531b88 |
-| Clock insertion | at most 350 ps | `clk` 297.3 to 339.9 ps, `cfg_clk` 298.4 to 328.5 ps at SS; TT and FF lower | `signoff-13` layout, `scripts/clock_check.tcl` |
-| Clock skew | at most 80 ps | 42.6 ps (`clk`), 30.1 ps (`cfg_clk`) at SS | `signoff-13` layout, `scripts/clock_check.tcl` |
-| Clock slew | at most 60 ps at TT | **67.3 ps** at `u_tone_in.g_entry[1].last_q_reg/CLK`, 2 of 17,512 pins over; pending | `signoff-13`, 1531b88 |
-| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `signoff-13`, `test=workload` |
-| Bit-exact LLRs | every beat equals the model | 16 of 16 bench items pass on the RTL, and the netlists in `gatesim`; the clock-enable bench's five runs pass | `signoff-13` (`bench`, `gatesim`, `coverage`) |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff-13` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 by the testbench and 18 with the clock-enable bench; the 4 survivors are proved harmless in `formal/` | `signoff-13`, `mutants-3` |
-| Netlist against the synthesized netlist and the RTL (`equiv`, `rtl`) | every register proved, waivers only where their reasons hold | release 1.3: both pass, but under a waiver on all 96 slot descriptor bits and with `test_mode` held at 0; with the waivers narrowed to their reasons its netlist fails `rtl` (84 of 18,021 registers, unpaired flops named after local variables); layout of the head (commit 6ffd609, database after the timing ECO's edits): `equiv` passes (17,512 of 17,512 registers), `rtl` passes 7 of 7 (17,982 of 17,985 registers proved, 3 on random runs) with the narrowed waivers | `signoff-13`, `equiv-1` |
-| Cells | about 50,000 (estimate), lock 100,000 | 127,949 synthesized, 137,015 placed | `signoff-13` |
-| Die area | at most 47,911 um2, 4:3 at 53% | 252.774 x 189.540 um, 47,911 um2 | `signoff-13`, 1531b88 |
-| SLVT share | at most 35% of cells | 21.3% (29,245 of 137,015) | `signoff-13` layout, `scripts/check_floorplan.tcl` |
-| Inside part of `n_` and `s_` paths | at most 630 ps | 359.3 ps at `s_rready` | `signoff-13` layout, `scripts/port_inside.tcl` |
-| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `signoff-13` layout, `scripts/check_pin_match.tcl` |
-| Liberty against the macro | within 3% or 10 ps | **open**: latest arrival, transition, setup, hold and insertion agree at every one of 7,064 points at SS, TT and FF (0.0 ps); the earliest arrival at an output lies up to 44.1 ps (SS), 30.9 ps (TT) and 26.2 ps (FF) below its table, so 408, 407 and 207 of 2,576 comparisons miss; pending | `signoff-13` views, `scripts/liberty_check.tcl` |
-| Committed views equal the rebuilt ones | `rebuilt` passes | open in the run, since the committed views were release 1.2's; with this run's views committed, 7 of 7 equal on the same build (`signoff run --only rebuilt`) | `signoff-13` |
-| Column of four | no miss on the links | setup +1,240.2 ps, hold +215.5 ps at SS, hold +94.0 ps at FF | `signoff-13` views, `scripts/column_check.tcl` |
-| Scan | 16 chains, one clock each, within 10% | 16 chains, longest 1,144 flops; shift passes on every chain of the final netlist | `signoff-13` layout, `scripts/scan_shift.tcl` |
-| Control outputs after reset | none unknown | none on RTL and synthesized netlist | `signoff-13`, `scripts/reset_xcheck.tcl` |
-| IR drop, per rail | at most 2% | VDD 1.63%, VSS 1.28% | `signoff-13`, 1531b88 |
-| Power | none set apart from the logic power goal | 94.0 mW at TT on the workload (101.2 mW in release 1.2) | `signoff-13`, 1531b88 |
-| DRC, LVS | no marker beyond a stock block's | pass, no open, short or rule violation (DRC on a sample of windows; LVS as a metal trace, since the kit has no LVS deck) | `signoff-13`, 1531b88 |
+| Sign-off, from an empty build folder | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; `clocks` (clock slew) and `goals` (logic power) open, on the pending list | `signoff-15`, c39b614 |
+| Logic power (`power_mw` less `macro_power_mw`) | at most 57.0 mW | **60.1 mW** at TT on the workload (59.7 mW on release 1.3's layout, 66.9 mW in release 1.2); pending | `signoff-15`, c39b614 |
+| Core clock setup | 904.225 ps | +5.2 ps at SS | `signoff-15`, c39b614 |
+| Hold at SS, TT and FF | no miss | +4.3 ps at FF, +10.2 ps at TT, +18.4 ps at SS, on an internal shift path | `signoff-15`, c39b614 |
+| Clock insertion | at most 350 ps | `clk` 295.5 to 346.3 ps, `cfg_clk` 294.5 to 349.5 ps at SS; TT and FF lower | `signoff-14` (same layout), `scripts/clock_check.tcl` |
+| Clock skew | at most 80 ps | 50.9 ps (`clk`), 54.9 ps (`cfg_clk`) at SS | `signoff-14` (same layout), `scripts/clock_check.tcl` |
+| Clock slew | at most 60 ps at TT | **94.1 ps** at `forward_bresp[0]_reg/CLK`, 8 of 17,512 pins over; pending | `signoff-15`, c39b614 |
+| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `signoff-15`, `test=workload` |
+| Bit-exact LLRs | every beat equals the model | 16 of 16 bench items pass on the RTL, and the netlists in `gatesim`; the clock-enable bench's five runs pass | `signoff-15` (`bench`, `gatesim`, `coverage`) |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff-15` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 by the testbench and 18 with the clock-enable bench; the 4 survivors are proved harmless in `formal/` | `signoff-15`, `mutants-3` |
+| Netlist against the synthesized netlist and the RTL (`equiv`, `rtl`) | every register proved, waivers only where their reasons hold | both pass with the waivers narrowed to their reasons (four constant slot descriptor bits, `scan_en` held at 0): `equiv` proves 17,512 of 17,512 registers; `rtl` passes 7 of 7, and 3 of 54,413 compare points, in 3 QR registers, rest on 20,000 random cycles | `signoff-15`, `equiv-1` |
+| Cells | about 50,000 (estimate), lock 100,000 | 127,918 synthesized, 137,348 placed | `signoff-15` |
+| Die area | at most 47,911 um2, 4:3 at 53% | 252.774 x 189.540 um, 47,911 um2 | `signoff-15`, c39b614 |
+| SLVT share | at most 35% of cells | 22.9% (31,399 of 137,348) | `signoff-14` (same layout), `scripts/check_floorplan.tcl` |
+| Inside part of `n_` and `s_` paths | at most 630 ps | 373.2 ps at `s_rready` | `signoff-14` (same layout), `scripts/port_inside.tcl` |
+| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `signoff-14` (same layout), `scripts/check_pin_match.tcl` |
+| Liberty against the macro | within 3% or 10 ps | **open**: latest arrival, transition, setup, hold and insertion agree at every one of 7,064 points at SS, TT and FF; the earliest arrival at an output lies up to 45.2 ps (SS), 32.9 ps (TT) and 28.5 ps (FF) below its table, so 408, 407 and 231 of 2,576 comparisons miss; pending | `signoff-14` (same views), `scripts/liberty_check.tcl` |
+| Committed views equal the rebuilt ones | `rebuilt` passes | 7 of 7 equal: the committed views, written by the build of run `signoff-14`, equal this run's | `signoff-15` |
+| Column of four | no miss on the links | setup +1,213.7 ps, hold +180.4 ps at SS, hold +85.0 ps at FF | `signoff-14` (same views), `scripts/column_check.tcl` |
+| Scan | 16 chains, one clock each, within 10% | 16 chains, longest 1,144 flops; shift passes on every chain of the final netlist | `signoff-14` (same layout), `scripts/scan_shift.tcl` |
+| Control outputs after reset | none unknown | none on RTL and synthesized netlist | `signoff-14`, `scripts/reset_xcheck.tcl` |
+| IR drop, per rail | at most 2% | VDD 1.52%, VSS 1.28% | `signoff-15`, c39b614 |
+| Power | none set apart from the logic power goal | 94.5 mW at TT on the workload (101.2 mW in release 1.2) | `signoff-15`, c39b614 |
+| DRC, LVS | no marker beyond a stock block's | pass, no open, short or rule violation (DRC on a sample of windows; LVS as a metal trace, since the kit has no LVS deck) | `signoff-15`, c39b614 |
 
 Logic power by unit and group, from the sign-off's power table
-(`scripts/power_breakdown.py`; runs `power-1` and `signoff-13`):
+(`scripts/power_breakdown.py`; runs `power-1`, `signoff-13` and `signoff-15`):
 
-| mW | Release 1.2 | Release 1.3 |
-|---|---|---|
-| QR: logic, registers, clock gates | 12.66, 11.80, 2.54 | 12.38, 10.19, 2.21 |
-| Four lanes: logic, registers, clock gates | 15.73, 8.53, 1.67 | 12.04, 7.17, 1.48 |
-| Clock tree buffers | 4.52 | 4.55 |
-| Everything else | 9.41 | 9.68 |
-| Logic power | 66.86 | 59.70 |
+| mW | Release 1.2 | Release 1.3 | Release 1.3.1 |
+|---|---|---|---|
+| QR: logic, registers, clock gates | 12.66, 11.80, 2.54 | 12.38, 10.19, 2.21 | 12.33, 10.19, 2.19 |
+| Four lanes: logic, registers, clock gates | 15.73, 8.53, 1.67 | 12.04, 7.17, 1.48 | 12.18, 7.21, 1.43 |
+| Clock tree buffers | 4.52 | 4.55 | 4.95 |
+| Everything else | 9.41 | 9.68 | 9.66 |
+| Logic power | 66.86 | 59.70 | 60.13 |
 
-## Release 1.3
+## Release 1.3.1
 
 The release holds the RTL, the testbench, the flow that builds the layout
 from a clean checkout, the sign-off configuration, and the hand-off views in
@@ -106,9 +108,9 @@ coverage and mutants under the sign-off command, and takes the design through
 global placement and scan stitching with the floorplan, pin-match, bump and
 constraint checks and the sign-off command's early run. On a clean checkout
 with an empty home folder it took 9 minutes 39 seconds on this machine's 15
-cores (commit bb9e71b), and 22 minutes 14 seconds beside two layout builds
-of 8 threads each (commit 86b4df2, the last commit that changed a file that
-CI reads).
+cores (commit bb9e71b), and 20 minutes 55 seconds beside a layout build of 8
+threads and another build's sign-off checks (commit 50511b9, the last commit
+that changed a file that CI reads).
 
 `make signoff` rebuilds the level from a clean checkout to the GDS in
 `build/mld/final/`, builds the hand-off views, runs `signoff run
@@ -116,16 +118,17 @@ signoff/mld.toml` on it, and then the project's own checks (scan shift on the
 final netlist, four-state reset, clock insertion and skew, the inside part of
 the port paths, pin match on the layout and the views, floorplan, SLVT share
 and routing layers, the Liberty models against the macro's own timing, and a
-column of four instances). One run from an empty build folder took 3 h 30 min
-with 8 threads (run `signoff-13`), with two other jobs of 4 threads on the
-machine's 15 cores for its first hour. The time follows the machine's load,
-so allow 3 to 4 hours.
+column of four instances). One run from an empty build folder took 5 h 22 min
+through the sign-off command with 8 threads (run `signoff-15`), with another build's sign-off and checks
+and one `make ci` on the machine's 15 cores for its first 2 h 26 min. The project
+checks take about 20 minutes more. The time follows the machine's load, so
+allow 5 to 6 hours.
 Two builds of one commit give equal databases, stage by stage, and equal
-views (runs `route-6`, `signoff-11` and `signoff-12`); detailed routing runs
-in a session of its own for that reason. Each stage reruns only when the
-content of its inputs or the thread count changes, so keep `THREADS` the
-same for every `make` call on one build folder: another thread count gives
-another layout.
+views (runs `route-6`, `signoff-11` and `signoff-12`, and `signoff-14` and
+`signoff-15`); detailed routing runs in a session of its own for that
+reason. Each stage reruns only when the content of its inputs or the thread
+count changes, so keep `THREADS` the same for every `make` call on one build
+folder: another thread count gives another layout.
 
 `make formal` runs the proofs behind the four surviving mutants (about
 2 minutes, outside CI).
@@ -162,48 +165,52 @@ the lanes gained clock gates after release 1.2, for the logic power goal
 
 ## Open items and known weaknesses
 
-Release 1.3 is not signed off. `signoff/pending` holds three rows:
+Release 1.3.1 is not signed off. `signoff/pending` holds three rows:
 
-- **Logic power** (`mld:goals:logic_power_mw`): 59.7 mW against at most
+- **Logic power** (`mld:goals:logic_power_mw`): 60.1 mW against at most
   57.0 mW. Three attempts were made. A clock gate for each QR stage with
   lane stages held for empty and pruned slots estimated 63.2 mW after the
   tree, sizing recovery on release 1.2's routed database saved 0.2 mW and
   was not kept, and a ring for the QR's step 3 words with gates for the
-  lanes' bits above the serving order brought the release to 59.7 mW (runs
-  `power-1`, `power-2` and `signoff-13`). The QR draws 24.8 mW of it: its
-  6,901 registers load twice for every tone in 65% of the cycles, since it
-  reads a tone every two cycles, and its logic is the rotators themselves.
+  lanes' bits above the serving order brought release 1.3 to 59.7 mW (runs
+  `power-1`, `power-2` and `signoff-13`). The new layout draws 0.4 mW more,
+  most of it in clock tree buffers (run `signoff-15`). The QR draws 24.7 mW:
+  its 6,918 registers load twice for every tone in 65% of the cycles, since
+  it reads a tone every two cycles, and its logic is the rotators themselves.
   Fewer pipeline registers would deepen the logic between them, which the
   workload's zero-delay activity cannot judge.
-- **Clock slew** (`mld:clocks:slew/*/TT`): 67.3 ps at TT against 60 on
-  `u_tone_in.g_entry[1].last_q_reg/CLK`, 2 of 17,512 clock pins. Its gate
-  copy drives 27 registers within about 10 µm and this one 45 µm away, which
-  is under the tree's 60 µm for a buffer of its own and was not taken by the
-  ECO's split of leaf wires that lose more than 25 ps at SS. Release 1.2 had
-  no pin over.
+- **Clock slew** (`mld:clocks:slew/*/TT`): 94.1 ps at TT against 60 on
+  `forward_bresp[0]_reg/CLK`, 8 of 17,512 clock pins (run `signoff-15`).
+  Five of them hang on `clock_delay_803`, a BUFx2 delay buffer of the tree
+  that drives five `cfg_clk` registers of the south forwarding spread over
+  about 45 µm, so its own output reads 72.9 ps; the reset synchronizer's
+  first stage lies 98 µm from its delay buffer (78.7 ps), and two tone
+  input registers lie 42 µm from their gate copies (62.0 and 60.4 ps). The
+  ECO splits a leaf wire only where the slew grows by more than 25 ps at SS
+  along it, which takes neither a slow driver nor these wires. Release 1.3's
+  layout had 2 pins over (67.3 ps), release 1.2 none.
 - **Liberty early side** (`liberty_check`, the project's own check): each
   clock-to-output table holds the latest arrival, which a timer also uses
-  for hold. The earliest arrival lies up to 44.1 ps lower at SS (30.9 ps at
-  TT, 26.2 ps at FF), so those tables miss the bar on their early side (runs
-  `views-2` and `signoff-13`). Every other table agrees. An early model for each corner would
-  close it.
+  for hold. The earliest arrival lies up to 45.2 ps lower at SS (32.9 ps at
+  TT, 28.5 ps at FF), so those tables miss the bar on their early side (runs
+  `views-2` and `signoff-14`). Every other table agrees. An early model for
+  each corner would close it.
 
 What else remains:
 
-- The equivalence waivers now name only what their reasons give: the four
+- The equivalence waivers name only what their reasons give: the four
   slot descriptor bits that are constant 1 (`[[retimed]]`) and the scan
   enable (`[[inserted]]`). On release 1.3's netlist those entries fail
   `rtl`, since its synthesis named 236 flops after local variables (run
-  `equiv-1`, at its floorplan database). The head's synthesis keeps the
-  names; its layout has not been signed off in full. In `rtl`, 3 QR
-  registers (`u_qr.g_s12[0].stage_in[20]`, `u_qr.g_s12[1].stage_in[21]`,
-  `u_qr.hold_q[16]`) are undecided by the proof and rest on 20,000 random
-  cycles, which no waiver reaches.
-
-- The hold slack at FF is +5.0 ps, on an internal shift path. Every input
+  `equiv-1`, at its floorplan database); release 1.3.1's synthesis keeps the
+  RTL's names, and both checks pass on its layout (run `signoff-15`). In
+  `rtl`, 3 QR registers (`u_qr.g_s12[0].stage_in[20]`,
+  `u_qr.g_s12[1].stage_in[21]`, `u_qr.hold_q[16]`) are undecided by the
+  proof and rest on 20,000 random cycles, which no waiver reaches.
+- The hold slack at FF is +4.3 ps, on an internal shift path. Every input
   whose hold at FF read under 20 ps in the timing ECO got a hold buffer at
-  its pin (262 in this build), except `llr_ready`, whose setup had no room
-  for one; it read 13.1 ps there.
+  its pin (154 in this build), except `llr_ready`, whose setup had no room
+  for one; it read 16.8 ps there.
 - Only one detailed routing session fits in memory at a time (about 21 GB
   each, on a machine with 47 GB).
 - The timing ECO clears the clock trunks' wires and routes them again along
@@ -212,12 +219,12 @@ What else remains:
   ECO's route. The sign-off command's routing check notes that it holds
   nets with a non-default rule to the LEF's spacing, not to the rule's own
   0.072 µm.
-- Run `signoff-13` started at commit 1531b88 and was brought to commit
-  b00b2a3 during its detailed routing, which added the rebuilt Liberty
-  writer and check. No stage up to the GDS reads those files. Its views were
-  committed after the run, so its own `rebuilt` check was open.
+- Run `signoff-15` started at commit c39b614 and was brought to commit
+  50511b9 during its detailed routing, which committed the views of run
+  `signoff-14`, a resumed build of the same flow. No stage reads the
+  committed views.
 - The release bars (`signoff run signoff/mld.toml --release`) were not
-  applied to release 1.3, whose pending rows fail them by definition. On
+  applied to release 1.3 or 1.3.1, whose pending rows fail them by definition. On
   release 1.2's layout they passed every check but `lock`, which failed only
   because the locked limits had gained the logic power goal by then (run
   `release-1.2`).
