@@ -123,6 +123,122 @@ for {set round 0} {$round < 100} {incr round} {
   }
 }
 puts "eco_vt: $hold_swaps clock buffers swapped for hold"
+
+# Swap thresholds back where setup has room
+# Logic power at TT is over its goal (57 mW), and a cell's slower flavour draws less: at TT the kit's SLVT NAND2x1
+# takes about 6% more energy a transition than its LVT twin, which takes about 5% more than the RVT one, besides
+# leaking more. A logic cell whose every path has at least recover_slack ps of setup at SS takes the next slower
+# flavour (SLVT to LVT, LVT to RVT), twice over. After each pass every path that then ends under recover_floor ps
+# at SS gives its swapped cells back, until none does. Registers, clock gates, SRAMs, the clock network's cells and
+# the cells on a path from an input or to an output keep their flavour, so that the clock tree, the boundary
+# timing and the views' port paths stay as they were. The worst setup at SS and the worst hold at SS and FF may
+# not get worse, or every swap of this step is taken back.
+set recover_slack 80.0
+set recover_floor 30.0
+set slower_flavour {SL L L R}
+set setup_before [sta::worst_slack -scene SS -max]
+set hold_before [worst_hold]
+
+set kept_cells [dict create]
+foreach cell [concat [get_fanin -to [all_outputs] -flat -only_cells] [get_fanout -from [all_inputs -no_clocks] -flat -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} {
+    dict set kept_cells [$inst getName] 1
+  }
+}
+proc recover_candidate {inst} {
+  global kept_cells
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(SL|L)$} $master] || [regexp {^(ICG|DFF|SDF|DHL|DLL|ASYNC|TAPCELL|FILLER|DECAP|TIE)} $master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return [expr {![dict exists $kept_cells [$inst getName]]}]
+}
+proc cell_setup_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      fail "no setup slack on [get_full_name $pin]: $slack"
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+set recovered [dict create]
+set all_cells [get_cells *]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set swapped_now [dict create]
+  foreach cell $all_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![recover_candidate $inst] || [cell_setup_slack $cell] < $recover_slack} {
+      continue
+    }
+    dict set swapped_now [$inst getName] [list $cell [[$inst getMaster] getName]]
+  }
+  dict for {name item} $swapped_now {
+    lassign $item cell master
+    regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour
+    replace_cell $cell [lindex [get_lib_cells */${stem}[dict get $slower_flavour $flavour]] 0]
+    if {![dict exists $recovered $name]} {
+      dict set recovered $name [list $cell $master]
+    }
+  }
+  set given_back 0
+  for {set round 0} {$round < 50} {incr round} {
+    set back 0
+    foreach path_end [find_timing_paths -path_delay max -scene SS -slack_max $recover_floor -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst eq "NULL" || ![dict exists $swapped_now [$inst getName]]} {
+          continue
+        }
+        set name [$inst getName]
+        lassign [dict get $swapped_now $name] cell master
+        if {[get_property $cell ref_name] ne $master} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          incr back
+        }
+      }
+    }
+    incr given_back $back
+    if {$back == 0} {
+      break
+    }
+  }
+  puts [format "eco_vt: power pass %d, %d cells to a slower flavour, %d given back" $pass [dict size $swapped_now] \
+    $given_back]
+}
+
+# Keep the swaps only if no worst slack got worse
+set setup_after [sta::worst_slack -scene SS -max]
+set hold_after [worst_hold]
+if {$setup_after < $setup_before - 0.05 || $hold_after < $hold_before - 0.05} {
+  puts [format "eco_vt: power swaps taken back, setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps" $setup_before \
+    $setup_after $hold_before $hold_after]
+  dict for {name item} $recovered {
+    lassign $item cell master
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+} else {
+  set net_swaps 0
+  dict for {name item} $recovered {
+    lassign $item cell master
+    if {[get_property $cell ref_name] ne $master} {
+      incr net_swaps
+    }
+  }
+  puts [format "eco_vt: %d cells on a slower flavour for power, setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps" \
+    $net_swaps $setup_before $setup_after $hold_before $hold_after]
+}
 global_route -end_incremental
 
 # Give back the held wires
