@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 
-read_libraries {SS FF}
+read_libraries {SS TT FF}
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_constraints func
@@ -22,7 +22,7 @@ proc report_slack {label} {
 # The placement estimate is made first only to set how the repair estimates the nets that it changes. The
 # SPEF then replaces it on every routed net.
 estimate_parasitics -placement
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/route.spef
 }
 report_slack "eco before"
@@ -172,58 +172,177 @@ puts "eco: $removed_delays delay buffers removed from $pulled_units clock units"
 # The buffers were taken out in the database directly, which leaves the estimator's state behind (EST-0104 at
 # the next insertion), so the parasitics are estimated and read again.
 estimate_parasitics -placement
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/route.spef
 }
 report_slack "eco clock"
 
-# Split long clock leaf wires
-# A register whose clock wire from its leaf buffer degrades the slew by more than 25 ps at the slow corner
-# gets a leaf buffer of its own half-way along that wire. The reset synchronizer's first stage stood 130 um
-# from its leaf buffer, with 76.7 ps of clock slew at TT against 60 (run route-3).
-set clock_buffer BUFx12f_ASAP7_75t_SL
+# Mend clock slew at TT
+# The sign-off allows 60 ps of slew at any clock pin at TT. A split judged on the slew that a wire adds at SS
+# (more than 25 ps) took neither a slow driver nor a long wire behind one: on the layout of run signoff-15 five
+# cfg_clk registers read up to 94.1 ps behind a BUFx2 delay buffer whose own output read 72.9 ps, while 19
+# forward_rdata registers got a BUFx12f each. Every clock pin of a register, gate copy or SRAM is now judged by
+# its own slew at TT, whatever drives it: delay buffer, tree buffer or gate copy. On that layout this tool's
+# extraction gave the same slews at TT as the sign-off's, so the target keeps 2 ps only for the ECO's new routes
+# of the clock nets that it changes. A buffer whose own output is over the target is sized up, one size at a time,
+# until it is not or the family has no larger size. The pins that are still over then get one buffer for each
+# group of them that lies within clock_group_um of the group's farthest pin from the driver, placed at the
+# group's centre. All pins are judged before any change, and each driver again after its own sizing; the buffers
+# put in here drive groups within clock_group_um, and their pins are judged by the sign-off, not again here.
+set clock_slew_target 58.0
+set clock_buffer BUFx4f_ASAP7_75t_SL
+set clock_group_um 20.0
+set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set port_buffer BUFx2_ASAP7_75t_R
 set dbu [$db_block getDbUnitsPerMicron]
-set split 0
-foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */clk]] {
+set tt_scene [sta::find_scenes TT]
+
+proc tt_slew {pin} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf $::tt_scene max 0 3]
+      if {![string is double -strict $slew]} {
+        fail "no slew at TT on [get_full_name $pin]: $slew"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc pin_place {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+set clock_pins [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */clk] \
+  [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+set over_nets {}
+set over_pins [dict create]
+set judged [dict create]
+set worst_slew 0.0
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  if {[dict exists $judged $name]} {
+    continue
+  }
+  dict set judged $name 1
+  set slew [tt_slew $pin]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$slew <= $clock_slew_target} {
+    continue
+  }
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
-    continue
+    fail "$name reads $slew ps of clock slew at TT and has no net"
   }
+  set net_name [get_full_name $net]
+  if {![dict exists $over_pins $net_name]} {
+    lappend over_nets $net
+  }
+  dict lappend over_pins $net_name $pin
+}
+puts [format "eco: %d clock pins judged at TT, worst %.1f ps, %d over %.1f ps on %d nets" [dict size $judged] \
+  $worst_slew [llength [concat {*}[dict values $over_pins]]] $clock_slew_target [llength $over_nets]]
+
+# Size the drivers first, then group what is still over, and insert every buffer last
+# A slew read between two insertions stopped the second with EST-0104, so no slew is read once the first buffer
+# is in.
+set resized_drivers 0
+foreach net $over_nets {
+  set net_name [get_full_name $net]
   set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
   if {$driver eq ""} {
-    continue
+    fail "clock net $net_name has pins over the slew target and no driving pin"
   }
-  set degradation [expr {[get_property $pin slew_max] - [get_property $driver slew_max]}]
-  if {$degradation <= 25} {
-    continue
+  set driver_cell [get_cells -of_objects $driver]
+  set driver_slew [tt_slew $driver]
+  set master [get_property $driver_cell ref_name]
+  if {$driver_slew > $clock_slew_target && [regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+    set step [lsearch -exact $buffer_sizes $size]
+    while {$driver_slew > $clock_slew_target && $step >= 0 && $step < [llength $buffer_sizes] - 1} {
+      incr step
+      replace_cell $driver_cell [lindex [get_lib_cells */[lindex $buffer_sizes $step]_ASAP7_75t_$flavour] 0]
+      set driver_slew [tt_slew $driver]
+    }
+    puts [format "eco: %s sized from %s to %s, its own clock slew %.1f ps at TT" [get_full_name $driver_cell] \
+      $master [get_property $driver_cell ref_name] $driver_slew]
+    incr resized_drivers
+  } elseif {$driver_slew > $clock_slew_target} {
+    puts [format "eco: %s (%s) has %.1f ps of clock slew at TT on its own output and no larger size here" \
+      [get_full_name $driver_cell] $master $driver_slew]
   }
-  # The instances are taken from the timer's objects, since a name with escaped characters is not found by name.
-  set sink_cell [get_cells -quiet -of_objects $pin]
-  set driver_cell [get_cells -quiet -of_objects $driver]
-  if {$sink_cell eq "" || $driver_cell eq ""} {
-    puts [format "eco: %s clock slew degraded %.1f ps along its wire, not split: no instance at one end" \
-      [get_full_name $pin] $degradation]
-    continue
+}
+
+# Group the pins that are still over, farthest from the driver first
+set splits {}
+foreach net $over_nets {
+  set net_name [get_full_name $net]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  set left {}
+  foreach pin [dict get $over_pins $net_name] {
+    if {[tt_slew $pin] > $clock_slew_target} {
+      lappend left $pin
+    }
   }
-  set sink_inst [sta::sta_to_db_inst $sink_cell]
-  set driver_inst [sta::sta_to_db_inst $driver_cell]
-  if {$sink_inst eq "NULL" || $driver_inst eq "NULL"} {
-    puts [format "eco: %s clock slew degraded %.1f ps along its wire, not split: %s or %s is not in the database" \
-      [get_full_name $pin] $degradation [get_full_name $sink_cell] [get_full_name $driver_cell]]
-    continue
+  lassign [pin_place $driver] driver_x driver_y
+  while {[llength $left] > 0} {
+    set seed ""
+    set farthest -1.0
+    foreach pin $left {
+      lassign [pin_place $pin] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set seed $pin
+      }
+    }
+    lassign [pin_place $seed] seed_x seed_y
+    set group {}
+    set rest {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $left {
+      lassign [pin_place $pin] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $clock_group_um} {
+        lappend group $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      } else {
+        lappend rest $pin
+      }
+    }
+    set left $rest
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set names {}
+    set slews {}
+    foreach pin $group {
+      lappend names [get_full_name $pin]
+      lappend slews [format %.1f [tt_slew $pin]]
+    }
+    puts [format "eco: clock net %s split at (%.1f, %.1f), %.1f um from its driver, for %s at %s ps" $net_name $x $y \
+      $farthest [join $names ", "] [join $slews ", "]]
+    lappend splits [list $net $group $x $y]
   }
-  set sink_box [$sink_inst getBBox]
-  set driver_box [$driver_inst getBBox]
-  set x [expr {([$sink_box xMin] + [$driver_box xMin]) / 2.0 / $dbu}]
-  set y [expr {([$sink_box yMin] + [$driver_box yMin]) / 2.0 / $dbu}]
-  puts [format "eco: %s clock slew degraded %.1f ps along its wire, buffered at (%.1f, %.1f)" \
-    [get_full_name $pin] $degradation $x $y]
-  insert_buffer -buffer_cell $clock_buffer -net [get_full_name $net] -load_pins $pin -location [list $x $y] \
+}
+# A size changed in the timer leaves the estimator's state behind as well (EST-0104 at the first insertion), so the
+# parasitics are estimated and read again before the buffers go in.
+if {$resized_drivers > 0} {
+  estimate_parasitics -placement
+  foreach corner {SS TT FF} {
+    read_spef -corner $corner $build_dir/route.spef
+  }
+}
+set split 0
+foreach item $splits {
+  lassign $item net group x y
+  insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $group -location [list $x $y] \
     -buffer_name eco_clkbuf_$split -net_name eco_clknet_$split
   incr split
 }
-puts "eco: $split clock wires split"
+puts "eco: $resized_drivers clock drivers sized up, $split clock wires split"
 
 # Buffer every data input
 # The chains are stitched after the inputs got their buffers, so five scan inputs met a flop's scan input
