@@ -250,8 +250,9 @@ check-final: $(BUILD)/final/$(BLOCK).odb
 	FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # Hand-off views of the final layout
-# Each corner's model and each mode's constraints are written in a session of their own. The kit has one set of
-# RC rules, so the one extraction is copied under each corner's name.
+# Each corner's model and each mode's constraints are written in a session of their own; the three corners' sessions
+# run side by side, and their output is shown in corner order once all have ended. The kit has one set of RC rules,
+# so the one extraction is copied under each corner's name.
 VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 .PHONY: views liberty-check check-views
@@ -263,10 +264,15 @@ views: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco_vt.spef
 	for mode in func shift; do \
 	  MODE=$$mode VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/work/sdc_$$mode.log flow/lib/views_sdc.tcl; \
 	done
+	@failed=0; pids=""; \
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/work/model_$$corner.log flow/lib/views_corner.tcl; \
-	  cp $(BUILD)/eco_vt.spef $(VIEWS)/$(BLOCK)_$$corner.spef; \
-	done
+	  CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/work/model_$$corner.log flow/lib/views_corner.tcl \
+	    > $(VIEWS)/work/model_$$corner.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in $(VIEW_CORNERS); do cat $(VIEWS)/work/model_$$corner.out; done; \
+	if [ $$failed -ne 0 ]; then echo "views: a corner's model FAILED"; exit 1; fi
+	for corner in $(VIEW_CORNERS); do cp $(BUILD)/eco_vt.spef $(VIEWS)/$(BLOCK)_$$corner.spef; done
 	for mode in func shift; do \
 	  MODE=$$mode VIEWS=$(VIEWS) sta -no_init -no_splash -exit flow/lib/views_readback.tcl; \
 	done
@@ -274,12 +280,16 @@ views: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco_vt.spef
 	@echo "views: written to $(VIEWS)"
 
 # Each corner's model against the macro's own timing
+# The three corners run side by side, each with a log of its own, shown in corner order once all have ended; the
+# target fails if any corner failed.
 liberty-check: $(BUILD)/final/$(BLOCK).odb $(BUILD)/eco_vt.spef
-	@failed=0; \
+	@mkdir -p $(BUILD)/liberty_check; failed=0; pids=""; \
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner LIBERTY=$(VIEWS)/$(BLOCK)_$$corner.lib ODB=$(BUILD)/final/$(BLOCK).odb SPEF=$(BUILD)/eco_vt.spef \
-	    $(OPENROAD) scripts/liberty_check.tcl || failed=1; \
+	    $(OPENROAD) scripts/liberty_check.tcl > $(BUILD)/liberty_check/$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in $(VIEW_CORNERS); do cat $(BUILD)/liberty_check/$$corner.log; done; \
 	exit $$failed
 
 # North and south pin match on the layout, the abstract and the pin order file

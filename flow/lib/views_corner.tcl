@@ -29,7 +29,7 @@ if {$count != 1} {
 if {[regsub -all -line {^set_load .*\[all_outputs\]\s*$} $constraints {} constraints] != 1} {
   fail "$sdc(func) has no single load line on all outputs"
 }
-set sdc(model) $views_dir/work/${design}_func_model.sdc
+set sdc(model) $views_dir/work/${design}_func_model_$corner.sdc
 file mkdir [file dirname $sdc(model)]
 set handle [open $sdc(model) w]
 puts -nonewline $handle $constraints
