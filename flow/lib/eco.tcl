@@ -185,11 +185,15 @@ report_slack "eco clock"
 # its own slew at TT, whatever drives it: delay buffer, tree buffer or gate copy. On that layout this tool's
 # extraction gave the same slews at TT as the sign-off's, so the target keeps 2 ps only for the ECO's new routes
 # of the clock nets that it changes. A buffer whose own output is over the target is sized up, one size at a time,
-# until it is not or the family has no larger size. The pins that are still over then get one buffer for each
-# group of them that lies within clock_group_um of the group's farthest pin from the driver, placed at the
-# group's centre. All pins are judged before any change, and each driver again after its own sizing; the buffers
-# put in here drive groups within clock_group_um, and their pins are judged by the sign-off, not again here.
+# until it is not or the family has no larger size; the driver of a net with a pin over the target is sized
+# already from driver_slew_target, since the ECO routes that net again, which took clock_delay_6 from 57.3 to
+# 60.7 ps on the build of run eco-3. The pins that are still over then get one buffer (or, behind a gate copy, a
+# gate copy, see below) for each group of them that lies within clock_group_um of the group's farthest pin from
+# the driver, placed at the group's centre. All pins are judged before any change, and each driver again after
+# its own sizing; the buffers and gate copies put in here drive groups within clock_group_um, and their pins are
+# judged by the sign-off, not again here.
 set clock_slew_target 58.0
+set driver_slew_target 50.0
 set clock_buffer BUFx4f_ASAP7_75t_SL
 set clock_group_um 20.0
 set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
@@ -259,9 +263,9 @@ foreach net $over_nets {
   set driver_cell [get_cells -of_objects $driver]
   set driver_slew [tt_slew $driver]
   set master [get_property $driver_cell ref_name]
-  if {$driver_slew > $clock_slew_target && [regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+  if {$driver_slew > $driver_slew_target && [regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
     set step [lsearch -exact $buffer_sizes $size]
-    while {$driver_slew > $clock_slew_target && $step >= 0 && $step < [llength $buffer_sizes] - 1} {
+    while {$driver_slew > $driver_slew_target && $step >= 0 && $step < [llength $buffer_sizes] - 1} {
       incr step
       replace_cell $driver_cell [lindex [get_lib_cells */[lindex $buffer_sizes $step]_ASAP7_75t_$flavour] 0]
       set driver_slew [tt_slew $driver]
@@ -324,7 +328,7 @@ foreach net $over_nets {
     }
     puts [format "eco: clock net %s split at (%.1f, %.1f), %.1f um from its driver, for %s at %s ps" $net_name $x $y \
       $farthest [join $names ", "] [join $slews ", "]]
-    lappend splits [list $net $group $x $y]
+    lappend splits [list $net $group $x $y [sta::sta_to_db_inst [get_cells -of_objects $driver]]]
   }
 }
 # A size changed in the timer leaves the estimator's state behind as well (EST-0104 at the first insertion), so the
@@ -336,13 +340,69 @@ if {$resized_drivers > 0} {
   }
 }
 set split 0
+set gate_groups {}
 foreach item $splits {
-  lassign $item net group x y
+  lassign $item net group x y driver_inst
+  if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+    lappend gate_groups $item
+    continue
+  }
   insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $group -location [list $x $y] \
     -buffer_name eco_clkbuf_$split -net_name eco_clknet_$split
   incr split
 }
-puts "eco: $resized_drivers clock drivers sized up, $split clock wires split"
+
+# A gate copy's far group gets a gate copy of its own
+# A buffer behind a gate copy adds its delay to the tree's latest branch: on the build of run eco-3 the tone input
+# register u_tone_in.g_entry[1].last_q_reg, 44 um from its gate copy, came to 370.8 ps of insertion at SS behind
+# such a buffer, against the limit of 350. A copy of the gate, placed at the group's centre, on the same clock,
+# enable and test enable nets, drives the group instead, as the tree builder's own gate copies do, so that the
+# group keeps its siblings' insertion. The copies are made in the database, so the parasitics are estimated and
+# read again afterwards, as after the delay buffers were taken out.
+set gate_copies 0
+foreach item $gate_groups {
+  lassign $item net group x y driver_inst
+  set master [$driver_inst getMaster]
+  regsub {[^.]*$} [$driver_inst getName] "u_icg_eco_$gate_copies" copy_name
+  set copy [odb::dbInst_create $db_block $master $copy_name]
+  if {$copy eq "NULL"} {
+    fail "gate copy $copy_name could not be made"
+  }
+  set out_net [odb::dbNet_create $db_block "eco_gclk_$gate_copies"]
+  $out_net setSigType CLOCK
+  foreach iterm [$driver_inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set pin_net [$iterm getNet]
+    if {[$mterm getSigType] in {POWER GROUND} || $pin_net eq "NULL"} {
+      continue
+    }
+    set copy_iterm [$copy findITerm [$mterm getName]]
+    if {[$iterm isOutputSignal]} {
+      $copy_iterm connect $out_net
+    } else {
+      $copy_iterm connect $pin_net
+    }
+  }
+  foreach pin $group {
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set load_iterm [$load_inst findITerm [get_property $pin lib_pin_name]]
+    $load_iterm disconnect
+    $load_iterm connect $out_net
+  }
+  $copy setOrient [$driver_inst getOrient]
+  $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $copy setPlacementStatus PLACED
+  puts [format "eco: %s copied as %s at (%.1f, %.1f) for %d clock pins" [$driver_inst getName] $copy_name $x $y \
+    [llength $group]]
+  incr gate_copies
+}
+if {$gate_copies > 0} {
+  estimate_parasitics -placement
+  foreach corner {SS TT FF} {
+    read_spef -corner $corner $build_dir/route.spef
+  }
+}
+puts "eco: $resized_drivers clock drivers sized up, $split clock wires split, $gate_copies gate copies added"
 
 # Buffer every data input
 # The chains are stitched after the inputs got their buffers, so five scan inputs met a flop's scan input
