@@ -348,6 +348,46 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 0
      - 137,348
      - 47,911 die
+   * - ``power-3``
+     - 840f901 on ``signoff-15``'s ECO database
+     - threshold swap with flavours recovered for power
+     - +5.3
+     - 0
+     - +4.3 (FF)
+     - \-
+     - \-
+     - 137,348
+     - 47,911 die
+   * - ``signoff-16``
+     - 4ffa039, clean checkout, empty build folder (brought to b0b2acd during routing)
+     - stopped in the timing ECO's detailed routing; no sign-off
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - 47,911 die
+   * - ``eco-3``
+     - b0b2acd, 840f901 and f76ef49 on ``signoff-15``'s routed database
+     - ECO, threshold swap, GDS, views, sign-off command and project checks: clock check fails (``clk`` insertion 370.8 ps)
+     - +6.9
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 137,271
+     - 47,911 die
+   * - ``eco-4``
+     - 2d54ff3 on ``signoff-15``'s routed database
+     - ECO to its global route; detailed routing not ended
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
@@ -361,7 +401,8 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `signoff-7 <signoff-7.rst>`_, `signoff-8 <signoff-8.rst>`_,
 `signoff-9 <signoff-9.rst>`_, `signoff-10 and the routing repeat tests <signoff-10.rst>`_,
 `route-6 <route-6.rst>`_, `signoff-11 and signoff-12 <signoff-12.rst>`_,
-`release-1.2 <release-1.2.rst>`_, `power-1 <power-1.rst>`_, `power-2 <power-2.rst>`_, `mutants-3 <mutants-3.rst>`_, `fence-1 <fence-1.rst>`_, `views-2 <views-2.rst>`_, `signoff-13 <signoff-13.rst>`_, `equiv-1 <equiv-1.rst>`_, `signoff-14 and signoff-15 <signoff-15.rst>`_.
+`release-1.2 <release-1.2.rst>`_, `power-1 <power-1.rst>`_, `power-2 <power-2.rst>`_, `mutants-3 <mutants-3.rst>`_, `fence-1 <fence-1.rst>`_, `views-2 <views-2.rst>`_, `signoff-13 <signoff-13.rst>`_, `equiv-1 <equiv-1.rst>`_, `signoff-14 and signoff-15 <signoff-15.rst>`_, `power-3 <power-3.rst>`_,
+`signoff-16, eco-3 and eco-4 <eco-4.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the

@@ -29,6 +29,23 @@ layout). Both stand in `signoff/pending` with their figures and causes.
 Release 1.2 (run `signoff-12`, commit 1dbbfc7) is the last signed-off
 release.
 
+**The head's flow is newer than release 1.3.1 and has built no signed-off
+layout yet.** The timing ECO now judges every clock pin's slew at TT, sizes up
+a slow clock driver and gives groups of far pins a buffer or, behind a clock
+gate, a gate copy of their own (commits b0b2acd and 2d54ff3); the
+threshold-swap stage moves logic cells with room in setup to a slower flavour
+for power (commit 840f901, run `power-3`). Run `eco-3`, the ECO of commit
+b0b2acd on release 1.3.1's routed database through the GDS, gave 61.0 ps of
+clock slew on 2 pins and 59.39 mW of logic power in the sign-off's power table,
+but failed the clock check on `clk` insertion (370.8 ps against 350 at one
+register) and the sign-off's port skew at that register, which commit 2d54ff3
+mends; that ECO ran to its global route only (run `eco-4`). A clean
+build of the head (run `signoff-16`) was stopped in the ECO and did not reach
+the sign-off command. The views in `views/` and every figure below are release
+1.3.1's. The split rule of release 1.3.1 (a leaf wire whose slew grows by more
+than 25 ps at SS) is replaced inside `flow/lib/eco.tcl`; it runs at commit
+4ffa039.
+
 ![Layout of mld](runs/signoff-15.png)
 
 Routed layout of the release, built from an empty build folder in run
@@ -108,9 +125,11 @@ coverage and mutants under the sign-off command, and takes the design through
 global placement and scan stitching with the floorplan, pin-match, bump and
 constraint checks and the sign-off command's early run. On a clean checkout
 with an empty home folder it took 9 minutes 39 seconds on this machine's 15
-cores (commit bb9e71b), and 20 minutes 55 seconds beside a layout build of 8
-threads and another build's sign-off checks (commit 50511b9, the last commit
-that changed a file that CI reads).
+cores (commit bb9e71b), 20 minutes 55 seconds beside a layout build of 8
+threads and another build's sign-off checks (commit 50511b9), and 29 minutes
+3 seconds beside an ECO's detailed routing of 8 threads and another build's
+sign-off command (commit 2d54ff3; commit f76ef49 is the last that changed a
+file that CI reads).
 
 `make signoff` rebuilds the level from a clean checkout to the GDS in
 `build/mld/final/`, builds the hand-off views, runs `signoff run
@@ -122,7 +141,8 @@ column of four instances). One run from an empty build folder took 5 h 22 min
 through the sign-off command with 8 threads (run `signoff-15`), with another build's sign-off and checks
 and one `make ci` on the machine's 15 cores for its first 2 h 26 min. The project
 checks take about 20 minutes more. The time follows the machine's load, so
-allow 5 to 6 hours.
+allow 5 to 6 hours. The views and the Liberty check now run their three
+corners side by side (the views took 20 minutes in run `eco-3`, against 28).
 Two builds of one commit give equal databases, stage by stage, and equal
 views (runs `route-6`, `signoff-11` and `signoff-12`, and `signoff-14` and
 `signoff-15`); detailed routing runs in a session of its own for that
@@ -178,7 +198,12 @@ Release 1.3.1 is not signed off. `signoff/pending` holds three rows:
   its 6,918 registers load twice for every tone in 65% of the cycles, since
   it reads a tone every two cycles, and its logic is the rotators themselves.
   Fewer pipeline registers would deepen the logic between them, which the
-  workload's zero-delay activity cannot judge.
+  workload's zero-delay activity cannot judge. A fourth attempt is in the
+  head's flow: the threshold-swap stage moves 14,000 to 15,000 logic cells
+  with at least 80 ps of setup at SS to a slower flavour. On release 1.3.1's
+  ECO database it took the project's estimate with the sign-off's activity
+  from 60.13 to 59.51 mW (run `power-3`), and the sign-off gave
+  59.39 mW in the sign-off's power table on the layout of run `eco-3`; no signed-off layout has it yet.
 - **Clock slew** (`mld:clocks:slew/*/TT`): 94.1 ps at TT against 60 on
   `forward_bresp[0]_reg/CLK`, 8 of 17,512 clock pins (run `signoff-15`).
   Five of them hang on `clock_delay_803`, a BUFx2 delay buffer of the tree
@@ -188,13 +213,22 @@ Release 1.3.1 is not signed off. `signoff/pending` holds three rows:
   input registers lie 42 µm from their gate copies (62.0 and 60.4 ps). The
   ECO splits a leaf wire only where the slew grows by more than 25 ps at SS
   along it, which takes neither a slow driver nor these wires. Release 1.3's
-  layout had 2 pins over (67.3 ps), release 1.2 none.
+  layout had 2 pins over (67.3 ps), release 1.2 none. The head's ECO judges
+  every clock pin at TT against 58 ps instead; on the layout of run `eco-3`
+  it left 2 pins at 61.0 ps behind `clock_delay_6`, whose own output rose
+  from 57.3 to 60.7 ps when the ECO routed its net again, and its buffer in
+  front of a far tone input register broke the 350 ps insertion limit. Commit
+  2d54ff3 sizes such a driver from 50 ps and gives a gate's far pins a gate
+  copy; it has been built to its global route only (run `eco-4`).
 - **Liberty early side** (`liberty_check`, the project's own check): each
   clock-to-output table holds the latest arrival, which a timer also uses
   for hold. The earliest arrival lies up to 45.2 ps lower at SS (32.9 ps at
   TT, 28.5 ps at FF), so those tables miss the bar on their early side (runs
   `views-2` and `signoff-14`). Every other table agrees. An early model for
-  each corner would close it.
+  each corner would close it. The layout of run `eco-3` gave 45.2, 32.9 and
+  28.6 ps, with 408, 408 and 228 comparisons missing: its largest gap is at
+  `n_awready`, whose output buffer hangs on a net that a BUFx3 drives to 40
+  internal loads, with up to 153 ps of slew at SS.
 
 What else remains:
 
