@@ -380,7 +380,7 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - 47,911 die
    * - ``eco-4``
      - 2d54ff3 on ``signoff-15``'s routed database
-     - ECO to its global route; detailed routing not ended
+     - ECO to its global route; detailed routing stopped to land
      - \-
      - \-
      - \-

@@ -82,16 +82,21 @@ The Liberty check's early side is unchanged in kind: the largest gap is at
 BUFx3 that also feeds 40 internal loads, so that the slew there reaches 153 ps at
 SS; every output table misses at SS and at TT.
 
-The sign-off command on this build (``signoff run`` with ``-j 6``, from 04:14),
-was still in its ``routing`` check, and ``goals`` had not reported, when the
-session had to land; what had ended:
+The sign-off command on this build (``signoff run`` with ``-j 6``, 04:14 to
+05:56) ended::
 
-* every check but ``clocks`` passed: ``rebuilt`` (against views that this
+   SIGNOFF FAIL mld (not signed off): 28 passed; failed: clocks; open: goals; not applicable: frozen, antenna, levels, faults
+
+Setup +6.9 ps at SS, hold +4.1 ps at FF, +10.5 ps at TT and +19.1 ps at SS;
+power 93.7 mW on the workload, logic power 59.39 mW (``goals``, open against
+57.0); IR drop 1.52%; wire 616,731 µm; 137,271 cells placed.
+
+* every check but ``clocks`` and ``goals`` passed: ``rebuilt`` (against views that this
   build wrote), ``lock``, ``design``, ``size``, ``structure``, ``equiv``,
   ``bench``, ``coverage``, ``crossings``, ``grid``, ``lvs``, ``placement``,
   ``gatesim``, ``macros``, ``electrical``, ``parasitics``, ``slack``,
   ``corners``, ``rtl``, ``power``, ``drc``, ``mutants``, ``exceptions``,
-  ``constrained``, ``sdc`` and ``ir``;
+  ``constrained``, ``sdc``, ``ir``, ``routing`` and ``record``;
 * ``clocks`` failed 3 of 16 items::
 
      fail port_skew/func/SS/clk: 0.049297 ns (at most 0.045211), u_tone_in.g_entry[1].last_q_reg/CLK at 0.3438, mean 0.2945; 1 of 543 port registers over
@@ -112,4 +117,4 @@ two tone input ``last_q`` registers and 4 groups of tone buffer entries), and
 changed 3,648 cells. With placement parasitics on both ECO databases (the
 trunk reads slower there than extracted), ``u_tone_in.g_entry[1].last_q_reg``
 came to 455.2 ps against 496.8 ps in ``eco-3``, and the latest register to
-482.2 ps (``u_rst_sync.u_stage1``) against 501.5 ps. Its detailed routing was still running when this record was written.
+482.2 ps (``u_rst_sync.u_stage1``) against 501.5 ps. Its detailed routing (``eco_route.tcl``, 8 threads, from 05:12) was in its second pass when it was stopped at 06:03 to land, so no figure of this ECO after routing exists.
