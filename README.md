@@ -38,8 +38,9 @@ for power (commit 840f901, run `power-3`). Run `eco-3`, the ECO of commit
 b0b2acd on release 1.3.1's routed database through the GDS, gave 61.0 ps of
 clock slew on 2 pins and 59.39 mW of logic power in the sign-off's power table,
 but failed the clock check on `clk` insertion (370.8 ps against 350 at one
-register) and the sign-off's port skew at that register, which commit 2d54ff3
-mends; that ECO ran to its global route only (run `eco-4`). A clean
+register) and the sign-off's port skew at that register. Commit 2d54ff3 gives
+that register a gate copy instead of a buffer; its ECO ran to its global route
+only (run `eco-4`), so whether it mends both is not measured. A clean
 build of the head (run `signoff-16`) was stopped in the ECO and did not reach
 the sign-off command. The views in `views/` and every figure below are release
 1.3.1's. The split rule of release 1.3.1 (a leaf wire whose slew grows by more
