@@ -132,7 +132,9 @@ puts "eco_vt: $hold_swaps clock buffers swapped for hold"
 # at SS gives its swapped cells back, until none does. Registers, clock gates, SRAMs, the clock network's cells and
 # the cells on a path from an input or to an output keep their flavour, so that the clock tree, the boundary
 # timing and the views' port paths stay as they were. The worst setup at SS and the worst hold at SS and FF may
-# not get worse, or every swap of this step is taken back.
+# not get worse: the swapped cells near a path that got worse are given back, round after round, and if that does
+# not restore it, every swap of this step is taken back. Without the rounds, 0.3 ps less setup at SS took back
+# every swap (run eco-4).
 set recover_slack 80.0
 set recover_floor 30.0
 set slower_flavour {SL L L R}
@@ -218,9 +220,73 @@ for {set pass 0} {$pass < 2} {incr pass} {
     $given_back]
 }
 
-# Keep the swaps only if no worst slack got worse
+# Give back the swapped cells near the paths that got worse
+# A swapped cell off a path still changes it: its input pin loads one of the path's nets with another capacitance,
+# or it drives another input of a cell on the path, whose output slew is the worst over all its inputs. Each round
+# gives back the swapped cells that load a net of a worse path or lie within depth levels of the fan-in of its
+# cells' inputs, and goes one level deeper when a round finds none.
+proc give_back_near {path_ends depth} {
+  global recovered
+  set near {}
+  foreach path_end $path_ends {
+    set inputs {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend near {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+          -filter "direction == input"]]
+      } else {
+        lappend inputs {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
+      }
+    }
+    if {[llength $inputs] > 0} {
+      lappend near {*}[get_fanin -to $inputs -flat -only_cells -levels $depth]
+    }
+  }
+  set back 0
+  foreach cell $near {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![dict exists $recovered [$inst getName]]} {
+      continue
+    }
+    lassign [dict get $recovered [$inst getName]] cell master
+    if {[get_property $cell ref_name] ne $master} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      incr back
+    }
+  }
+  return $back
+}
 set setup_after [sta::worst_slack -scene SS -max]
 set hold_after [worst_hold]
+set near_back 0
+set depth 1
+for {set round 0} {$round < 20 && $depth <= 4} {incr round} {
+  set path_ends {}
+  if {$setup_after < $setup_before - 0.05} {
+    lappend path_ends {*}[find_timing_paths -path_delay max -scene SS -slack_max [expr {$setup_before - 0.05}] \
+      -group_path_count 1000 -endpoint_path_count 1]
+  }
+  if {$hold_after < $hold_before - 0.05} {
+    foreach corner {SS FF} {
+      lappend path_ends {*}[find_timing_paths -path_delay min -scene $corner -slack_max [expr {$hold_before - 0.05}] \
+        -group_path_count 1000 -endpoint_path_count 1]
+    }
+  }
+  if {[llength $path_ends] == 0} {
+    break
+  }
+  set back [give_back_near $path_ends $depth]
+  incr near_back $back
+  set setup_after [sta::worst_slack -scene SS -max]
+  set hold_after [worst_hold]
+  puts [format "eco_vt: near round %d at depth %d, %d cells given back, setup %.1f ps at SS, hold %.1f ps" $round \
+    $depth $back $setup_after $hold_after]
+  if {$back == 0} {
+    incr depth
+  }
+}
+
+# Keep the swaps only if no worst slack got worse
 if {$setup_after < $setup_before - 0.05 || $hold_after < $hold_before - 0.05} {
   puts [format "eco_vt: power swaps taken back, setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps" $setup_before \
     $setup_after $hold_before $hold_after]
@@ -236,8 +302,10 @@ if {$setup_after < $setup_before - 0.05 || $hold_after < $hold_before - 0.05} {
       incr net_swaps
     }
   }
-  puts [format "eco_vt: %d cells on a slower flavour for power, setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps" \
-    $net_swaps $setup_before $setup_after $hold_before $hold_after]
+  puts [format "eco_vt: %d cells on a slower flavour for power, %d given back near worse paths" $net_swaps \
+    $near_back]
+  puts [format "eco_vt: setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps" $setup_before $setup_after $hold_before \
+    $hold_after]
 }
 global_route -end_incremental
 
