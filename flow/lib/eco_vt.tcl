@@ -134,12 +134,9 @@ puts "eco_vt: $hold_swaps clock buffers swapped for hold"
 # timing and the views' port paths stay as they were. The worst setup at SS and the worst hold at SS and FF may
 # not get worse: the swapped cells near a path that got worse are given back, round after round, and if that does
 # not restore it, every swap of this step is taken back. Without the rounds, 0.3 ps less setup at SS took back
-# every swap (run eco-4). A cell that no timed path of the functional mode passes keeps its flavour, since its
-# slack says nothing of it: the scan enable's buffer tree, held at 0 there, went to RVT and gave 24 scan enable
-# pins 331 ps of slew at SS against the 320 ps limit (run eco-5).
+# every swap (run eco-4).
 set recover_slack 80.0
 set recover_floor 30.0
-set untimed_slack 1e29
 set slower_flavour {SL L L R}
 set setup_before [sta::worst_slack -scene SS -max]
 set hold_before [worst_hold]
@@ -183,11 +180,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set swapped_now [dict create]
   foreach cell $all_cells {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || ![recover_candidate $inst]} {
-      continue
-    }
-    set slack [cell_setup_slack $cell]
-    if {$slack < $recover_slack || $slack >= $untimed_slack} {
+    if {$inst eq "NULL" || ![recover_candidate $inst] || [cell_setup_slack $cell] < $recover_slack} {
       continue
     }
     dict set swapped_now [$inst getName] [list $cell [[$inst getMaster] getName]]
