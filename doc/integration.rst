@@ -53,8 +53,8 @@ Each clock-to-output table is indexed by the load on the pin plus the pin's
 own capacitance, which your timer adds, and gives the macro's latest arrival
 and slew at the pin, through its own port wire, at that load. The same
 table serves your hold checks, but the earliest arrival at an output lies
-below it by up to 45.2 ps at SS, 32.9 ps at TT and 28.5 ps at FF (run
-``signoff-14``), so the models read the outputs late for hold. Time hold on the
+below it by up to 45.1 ps at SS, 33.1 ps at TT and 29.3 ps at FF (run
+``eco-5``), so the models read the outputs late for hold. Time hold on the
 outputs with the netlist and its SPEF, or allow that margin. The setup and
 hold values at the inputs hold for the constraints' ``BUFx2_ASAP7_75t_R``
 drive.
@@ -105,26 +105,24 @@ instance's registers to its neighbour's.
 =======  ======  ===================  ========
 Clock    Corner  Earliest to latest   Mean
 =======  ======  ===================  ========
-clk      SS      295.5 to 346.3 ps    317.7 ps
-clk      TT      230.7 to 273.5 ps    250.9 ps
-clk      FF      196.0 to 235.2 ps    216.1 ps
-cfg_clk  SS      294.5 to 349.5 ps    310.4 ps
-cfg_clk  TT      221.5 to 275.9 ps    242.9 ps
-cfg_clk  FF      182.3 to 237.3 ps    205.9 ps
+clk      SS      286.1 to 347.6 ps    317.4 ps
+clk      TT      224.6 to 273.7 ps    250.6 ps
+clk      FF      192.6 to 235.0 ps    215.7 ps
+cfg_clk  SS      281.2 to 329.3 ps    309.0 ps
+cfg_clk  TT      214.0 to 256.5 ps    241.6 ps
+cfg_clk  FF      178.0 to 217.5 ps    204.6 ps
 =======  ======  ===================  ========
 
-These figures are from the released layout (run ``signoff-14``, whose
-database equals that of run ``signoff-15``), with its own
-extraction, measured by ``scripts/clock_check.tcl`` in the functional mode
-as late arrivals, with the 5% late derate. They lie above the mean arrivals
-that sign-off reports, which are midway between early and late: 294.2 ps
-for ``clk`` and 289.2 ps for ``cfg_clk`` at SS, 201.1 and 192.6 ps at FF.
-Every register and SRAM clock pin is within the 350 ps that the
-requirements set, the latest ``cfg_clk`` pin by 0.5 ps, and the skew is at
-most 54.9 ps. Eight register clock pins have more clock slew at TT than the
-60 ps limit, up to 94.1 ps on five ``cfg_clk`` registers of the south
-forwarding, the reset synchronizer's first stage and two tone input
-registers.
+These figures are from the layout of the views (run ``eco-5``), with its own
+extraction, measured by
+``scripts/clock_check.tcl`` in the functional mode as late arrivals, with the
+5% late derate. They lie above the mean arrivals from which the constraints'
+port budgets count, 293.9 ps for ``clk`` and 287.9 ps for ``cfg_clk`` at SS
+(``scripts/port_inside.tcl``). Every register and SRAM clock pin is within the
+350 ps that the requirements set, the latest ``clk`` pin (a tone buffer
+register behind a gate copy) by 2.4 ps, and the skew is at most 61.5 ps.
+Every clock pin is within the 60 ps clock slew limit at TT (the sign-off's
+``clocks`` check).
 
 Resets
 ------
@@ -164,8 +162,8 @@ VDD   13.887, 32.270            50 µm              5 × 3
 VSS   38.887, 57.270            50 µm              5 × 3
 ====  ========================  =================  =====
 
-On the testbench workload at TT (run ``signoff-15``), the macro draws
-94.5 mW, of which 34.3 mW is the SRAMs' own figure and 60.1 mW the logic
+On the testbench workload at TT (run ``eco-5``), the macro draws
+93.7 mW, of which 34.3 mW is the SRAMs' own figure and 59.4 mW the logic
 (66.9 mW in release 1.2). The static drop is 1.52% on VDD (10.6 mV) and
 1.28% on VSS (8.95 mV). The macro
 is allowed 2% per rail, which is its own share of the supply budget, so the
@@ -189,8 +187,8 @@ On the ``n_`` and ``s_`` ports your side is the neighbouring instance. The
 macro keeps the inside part of every ``n_`` and ``s_`` path within 630 ps of
 the mean arrival, so an abutted pair needs at most 2 × 630 + 27 = 1,287 ps of
 the 1,808.45 ps period. ``scripts/port_inside.tcl`` measures the inside part
-on the layout, and it read at most 373.2 ps (``s_rready``, on the layout
-of run ``signoff-14``).
+on the layout, and it read at most 373.0 ps (``s_rready``, on the layout
+of run ``eco-5``).
 
 ``make column-check`` times the column itself from the views. It writes a
 netlist of four instances ``u0`` to ``u3``, in which each instance's ``s_``
@@ -205,18 +203,17 @@ without a timed setup and hold path. The derate acts on the arcs and not on
 the setup and hold values, which hold the capturing instance's insertion at
 nominal.
 
-On the views of the released layout the column closes with wide margins
-(run ``signoff-14``):
+On the views of run ``eco-5`` the column closes with wide margins:
 
 ==========  ===========  ==========  ===========  ==========
 Direction   Setup at SS  Hold at SS  Setup at FF  Hold at FF
 ==========  ===========  ==========  ===========  ==========
-Southward   +1,213.7 ps  +207.1 ps   +1,491.4 ps  +85.0 ps
-Northward   +1,332.9 ps  +180.4 ps   +1,562.9 ps  +101.2 ps
-Interrupt   +1,370.5 ps  +305.8 ps   +1,572.7 ps  +148.2 ps
+Southward   +1,214.8 ps  +205.4 ps   +1,492.2 ps  +74.9 ps
+Northward   +1,392.7 ps  +197.0 ps   +1,560.8 ps  +100.4 ps
+Interrupt   +1,367.2 ps  +308.7 ps   +1,571.2 ps  +149.5 ps
 ==========  ===========  ==========  ===========  ==========
 
-The worst link takes 567.8 ps at SS from the edge at its clock pin to the
+The worst link takes 566.6 ps at SS from the edge at its clock pin to the
 setup of the neighbour. The run assumes that all four instances see the same
 clock edge, so any ``cfg_clk`` skew along the column comes out of these
 slacks. The setup and hold values of the models hold the capturing
@@ -230,7 +227,7 @@ The kit's SRAM macros have typical Liberty views only, so they are timed
 from the typical view at every corner, with a derate of 10% instead of 5%.
 These figures rest on those views and are therefore estimates:
 
-* the power of 94.0 mW and the static drop, because the SRAMs' power is
+* the power of 93.7 mW and the static drop, because the SRAMs' power is
   only what their typical views state and what the sign-off configuration
   sets, 3.0 mW for each 256x128 and 1.8 mW for each 256x64 macro (15.6 mW
   for the six),

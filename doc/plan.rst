@@ -794,8 +794,8 @@ and 27 ps of uncertainty.
      - 3,085 (limit 4,018)
      - ``test=workload``
    * - Logic power on the workload at TT
-     - 60.1 mW (66.9 mW before the clock gating of release 1.3)
-     - ``signoff-15``
+     - 59.40 mW on the head's layout with the threshold swap (60.1 mW on release 1.3.1's, 66.9 mW before the clock gating of release 1.3)
+     - ``eco-5``
    * - Cycles per 1,000 tones, 3 lanes
      - 4,085
      - ``lanes-3``

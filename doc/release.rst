@@ -88,5 +88,30 @@ What is open
   ``forward_rdata`` registers behind the ECO's split buffers, is 0.5 ps
   under the 350 ps limit at SS.
 
+The head after release 1.3.1
+----------------------------
+
+The head's flow changes the timing ECO (commits b0b2acd and 2d54ff3) and adds
+a threshold swap for power (commits 840f901 and afe9624). Its layout has not
+had ``make signoff`` from a clean checkout: run ``eco-5`` built it from the
+routed database that a clean build reproduces byte for byte, and the views in
+``views/`` are ``eco-5``'s. The sign-off command gave SIGNOFF FAIL on that
+layout (27 checks passed). On it:
+
+* clock slew is met at every clock pin at TT (the sign-off's ``clocks``
+  check), and the ``clk`` insertion is at most 347.6 ps at SS, with 61.5 ps of
+  skew;
+* logic power is 59.40 mW against 57.0 mW, still open;
+* the Liberty models' early side lies up to 45.1 ps below the tables at SS,
+  33.1 ps at TT and 29.3 ps at FF, with 408, 408 and 231 comparisons missing,
+  worse than release 1.3's 44.1 ps and 207 at FF. The cause is
+  the timer's smaller pin capacitance on the earliest path, about 3.8% of an
+  output's arrival, and at ``n_awready`` an output buffer that shares its net
+  with 40 internal loads;
+* 24 scan enable pins read up to 330.8 ps of data slew at SS against the
+  320 ps limit (the sign-off's ``electrical`` check), behind ``wire16180``, a
+  BUFx24_ASAP7_75t_R that the timing ECO's repair put in front of 86 of them;
+  this is not on the pending list and is not mended.
+
 The power and the figures that involve the SRAMs rest on their typical-only
 views and are estimates.

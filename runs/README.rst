@@ -389,6 +389,37 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - \-
      - 47,911 die
 
+   * - ``eco-5``
+     - 2d54ff3 and afe9624 on ``signoff-16``'s routed database
+     - ECO, threshold swap, GDS, views, sign-off command and project checks: SIGNOFF FAIL on ``electrical`` (scan enable slew), Liberty early side fails
+     - +8.1
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 137,261
+     - 47,911 die
+   * - ``eco-6``
+     - 42a2791 (reverted in 2dce1bf) on ``eco-5``'s ECO database
+     - threshold swap, GDS, views and nine checks of the sign-off command: ``electrical`` fails as in ``eco-5``; reverted
+     - +8.1
+     - 0
+     - +2.0 (FF)
+     - 0
+     - \-
+     - 137,261
+     - 47,911 die
+   * - ``signoff-17``
+     - clean clone of 2730309, brought to fee8d5f during the ECO
+     - ECO's detailed routing, killed for memory; equal to ``eco-5``'s build through the ECO's global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47,911 die
+
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
 Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
@@ -402,7 +433,7 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `signoff-9 <signoff-9.rst>`_, `signoff-10 and the routing repeat tests <signoff-10.rst>`_,
 `route-6 <route-6.rst>`_, `signoff-11 and signoff-12 <signoff-12.rst>`_,
 `release-1.2 <release-1.2.rst>`_, `power-1 <power-1.rst>`_, `power-2 <power-2.rst>`_, `mutants-3 <mutants-3.rst>`_, `fence-1 <fence-1.rst>`_, `views-2 <views-2.rst>`_, `signoff-13 <signoff-13.rst>`_, `equiv-1 <equiv-1.rst>`_, `signoff-14 and signoff-15 <signoff-15.rst>`_, `power-3 <power-3.rst>`_,
-`signoff-16, eco-3 and eco-4 <eco-4.rst>`_.
+`signoff-16, eco-3 and eco-4 <eco-4.rst>`_, `eco-5, eco-6 and signoff-17 <eco-5.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the
