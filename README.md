@@ -133,8 +133,9 @@ with an empty home folder it took 9 minutes 39 seconds on this machine's 15
 cores (commit bb9e71b), 20 minutes 55 seconds beside a layout build of 8
 threads and another build's sign-off checks (commit 50511b9), and 29 minutes
 3 seconds beside an ECO's detailed routing of 8 threads and another build's
-sign-off command (commit 2d54ff3; commit f76ef49 is the last that changed a
-file that CI reads).
+sign-off command (commit 2d54ff3), and 29 minutes 9 seconds beside a sign-off
+run and a detailed routing (commit fee8d5f; later commits change only the
+threshold swap, the views, the documents and the pending rows).
 
 `make signoff` rebuilds the level from a clean checkout to the GDS in
 `build/mld/final/`, builds the hand-off views, runs `signoff run
