@@ -127,9 +127,11 @@ placement and wire length. The sign-off command ran with ``--only
 lock,equiv,electrical,parasitics,slack,corners,clocks,power,goals``:
 ``lock``, ``equiv``, ``parasitics``, ``slack``, ``corners`` and ``power``
 passed, and ``electrical`` failed exactly as on ``eco-5``, 24 pins at 330.8 ps
-at SS. Logic power was 59.41 mW against 59.40. The rule and its views were
-reverted (commit 2dce1bf); ``clocks`` and ``goals`` of this run were not
-read.
+at SS. ``clocks`` passed 16 of 16 items. ``goals`` ended in an error, since
+the checks chosen measure neither the bench's cycles nor the die area, and
+read 59.405 mW of logic power (59.40 on ``eco-5``); the run ended SIGNOFF FAIL
+(7 passed; failed: electrical, goals). The rule and its views were reverted
+(commit 2dce1bf).
 
 signoff-17: the clean build
 ---------------------------
