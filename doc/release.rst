@@ -111,7 +111,8 @@ layout (27 checks passed). On it:
 * 24 scan enable pins read up to 330.8 ps of data slew at SS against the
   320 ps limit (the sign-off's ``electrical`` check), behind ``wire16180``, a
   BUFx24_ASAP7_75t_R that the timing ECO's repair put in front of 86 of them;
-  this is not on the pending list and is not mended.
+  this is not on the pending list and is not mended; a second buffer for
+  part of those pins is the next step.
 
 The power and the figures that involve the SRAMs rest on their typical-only
 views and are estimates.

@@ -69,7 +69,10 @@ four survivors are those that ``formal/`` proves harmless), ``ir``,
   cause. ``eco-3`` had a BUFx24_ASAP7_75t_R with 86 loads before the same
   register's pin, with the buffers above it swapped the same way, and passed
   ``electrical``, so the slew comes from this ECO's routing of that net; the
-  two routes were not compared.
+  two routes were not compared. OpenSTA at SS on the final database with the
+  stage's SPEF reads 330.8 ps at that pin as built, 323.9 ps with the buffer
+  swapped to LVT and 319.7 ps with SLVT, so a flavour alone leaves no room at
+  FF; the net needs a second buffer.
 * logic power 59.40 mW in the sign-off's power table, split by
   ``scripts/power_breakdown.py``: QR 12.13, 10.18 and 2.19 mW (logic,
   registers, clock gates), four lanes 11.81, 7.21 and 1.43 mW, clock tree

@@ -234,8 +234,10 @@ the pending list:
   that the timing ECO's repair put in front of 86 scan enable pins; the
   routed net gives them that slew. A BUFx24_ASAP7_75t_R with 86 loads before the same
   register's pin passed on run `eco-3`'s routing. Leaving the buffers above it on their flavour changed the slew by
-  0.1 ps (run `eco-6`, reverted). A faster flavour or a second buffer for
-  that net, by the ECO, is the next step; neither is built.
+  0.1 ps (run `eco-6`, reverted). OpenSTA at SS on the same layout reads
+  323.9 ps with an LVT and 319.7 ps with an SLVT flavour of that buffer, so a
+  flavour alone does not leave room at FF: a second buffer for half of the
+  86 pins, by the ECO, is the next step; it is not built.
 
 What else remains:
 
