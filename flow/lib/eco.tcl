@@ -433,6 +433,89 @@ puts "eco: $port_buffers inputs buffered"
 # where this tool's extraction reads 299 ps on the same pins, so the repair keeps a fifth of each limit in hand.
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
+
+# Split the scan enable's new wide leaves
+# The repair above judges the nets that it makes on the placement estimate, which reads less than their routes:
+# a BUFx24 that it puts before 86 scan enable pins reads up to 330.8 ps of slew at SS and 348.2 ps at FF in the
+# sign-off, against the limit of 320 (run eco-5), and the wire, not the driver, sets most of that. So every net
+# of the scan enable tree with more than scan_enable_loads sinks, whose driver this stage made or changed, has
+# its sinks cut in halves along the longer side of their box until no part holds more than scan_enable_loads,
+# and each part gets a buffer of its own at its centre. The tree is held constant in both modes, so these
+# buffers sit on no timed path. Every group is found before the first buffer goes in.
+set scan_enable_loads 24
+set scan_enable_buffer BUFx8_ASAP7_75t_R
+
+proc iterm_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc halve {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit] [halve [lrange $sorted $half end] $limit]]
+}
+
+set scan_enable_net [[$db_block findBTerm scan_en] getNet]
+if {$scan_enable_net eq "NULL"} {
+  fail "no net on port scan_en"
+}
+set tree_nets [list $scan_enable_net]
+set scan_enable_groups {}
+for {set k 0} {$k < [llength $tree_nets]} {incr k} {
+  set net [lindex $tree_nets $k]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set out_net [output_net $inst]
+      if {$out_net ne "NULL"} {
+        lappend tree_nets $out_net
+      }
+    }
+    lappend sinks $iterm
+  }
+  set driver [$net getFirstOutput]
+  if {[llength $sinks] <= $scan_enable_loads || $driver eq "NULL" || [unchanged [$driver getInst]]} {
+    continue
+  }
+  set items {}
+  foreach iterm $sinks {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      fail "scan enable sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName] not found in the timer"
+    }
+    lappend items [list $pin {*}[iterm_place $iterm]]
+  }
+  foreach group [halve $items $scan_enable_loads] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    lappend scan_enable_groups [list [$net getName] [lmap item $group {lindex $item 0}] $x $y]
+  }
+  puts [format "eco: scan enable net %s of %s (%s), %d sinks, cut in %d parts" [$net getName] \
+    [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [llength $sinks] \
+    [llength [halve $items $scan_enable_loads]]]
+}
+set scan_enable_buffers 0
+foreach group $scan_enable_groups {
+  lassign $group net_name pins x y
+  insert_buffer -buffer_cell $scan_enable_buffer -net $net_name -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_scan_enable_$scan_enable_buffers -net_name eco_scan_enable_net_$scan_enable_buffers
+  puts [format "eco: %s at (%.1f, %.1f) for %d scan enable sinks of %s" eco_scan_enable_$scan_enable_buffers \
+    $x $y [llength $pins] $net_name]
+  incr scan_enable_buffers
+}
+puts "eco: $scan_enable_buffers scan enable buffers added"
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Repair hold on the functional paths
