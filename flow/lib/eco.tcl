@@ -509,7 +509,11 @@ for {set k 0} {$k < [llength $tree_nets]} {incr k} {
 set scan_enable_buffers 0
 foreach group $scan_enable_groups {
   lassign $group net_name pins x y
-  insert_buffer -buffer_cell $scan_enable_buffer -net $net_name -load_pins $pins -location [list $x $y] \
+  set net [sta::find_net $net_name]
+  if {$net eq "NULL" || $net eq ""} {
+    fail "scan enable net $net_name not found in the timer"
+  }
+  insert_buffer -buffer_cell $scan_enable_buffer -net $net -load_pins $pins -location [list $x $y] \
     -buffer_name eco_scan_enable_$scan_enable_buffers -net_name eco_scan_enable_net_$scan_enable_buffers
   puts [format "eco: %s at (%.1f, %.1f) for %d scan enable sinks of %s" eco_scan_enable_$scan_enable_buffers \
     $x $y [llength $pins] $net_name]
