@@ -307,6 +307,72 @@ if {$setup_after < $setup_before - 0.05 || $hold_after < $hold_before - 0.05} {
   puts [format "eco_vt: setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps" $setup_before $setup_after $hold_before \
     $hold_after]
 }
+
+# Give the fast flavour to the drivers of slow nets
+# The kit's Liberty limits the slew at every cell input to 320 ps at each corner, and the sign-off checks it with
+# the test inputs free. A logic cell whose net has an input pin over slew_target ps at SS or FF takes its fastest
+# flavour (SLVT), which keeps its footprint and pins, so that no wire moves. On the build of run signoff-18 an
+# AND5x1_ASAP7_75t_R drove the enable of a tone buffer clock gate and of four copies of it over 60 um, and read
+# 329.5 ps at the farthest at SS, in the sign-off and here alike; its SLVT flavour read 240.1 ps.
+set slew_target 300.0
+unset_case_analysis [get_ports {test_mode scan_en}]
+proc input_slew {pin} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach scene {SS FF} {
+      foreach rf {rise fall} {
+        set slew [$vertex slew_scenes_string $rf [sta::find_scenes $scene] max 0 3]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+set slow_drivers [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [input_slew $pin]
+  if {$slew <= $slew_target} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set driver [expr {$net eq "" ? "" : [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]}]
+  if {$driver eq ""} {
+    puts [format "eco_vt: %s reads %.1f ps of slew and has no driving cell" [get_full_name $pin] $slew]
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {![dict exists $slow_drivers $name] || [lindex [dict get $slow_drivers $name] 0] < $slew} {
+    dict set slow_drivers $name [list $slew $cell]
+  }
+}
+set fast_swaps 0
+dict for {name item} $slow_drivers {
+  lassign $item slew cell
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $base]} {
+    puts [format "eco_vt: %s (%s) drives a net at %.1f ps of slew and keeps its flavour" $name $master $slew]
+    continue
+  }
+  set fast [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+  if {$fast eq ""} {
+    puts [format "eco_vt: %s (%s) drives a net at %.1f ps of slew and has no SLVT flavour" $name $master $slew]
+    continue
+  }
+  replace_cell $cell $fast
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set after 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set after [expr {max($after, [input_slew $pin])}]
+  }
+  puts [format "eco_vt: %s from %s to SLVT for slew, %.1f to %.1f ps" $name $master $slew $after]
+  incr fast_swaps
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts [format "eco_vt: %d drivers of slow nets on SLVT, setup %.1f ps at SS, hold %.1f ps" $fast_swaps \
+  [sta::worst_slack -scene SS -max] [worst_hold]]
 global_route -end_incremental
 
 # Give back the held wires
