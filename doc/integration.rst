@@ -53,8 +53,8 @@ Each clock-to-output table is indexed by the load on the pin plus the pin's
 own capacitance, which your timer adds, and gives the macro's latest arrival
 and slew at the pin, through its own port wire, at that load. The same
 table serves your hold checks, but the earliest arrival at an output lies
-below it by up to 45.1 ps at SS, 33.1 ps at TT and 29.3 ps at FF (run
-``eco-5``), so the models read the outputs late for hold. Time hold on the
+below it by up to 45.2 ps at SS, 33.3 ps at TT and 29.3 ps at FF (run
+``signoff-18``), so the models read the outputs late for hold. Time hold on the
 outputs with the netlist and its SPEF, or allow that margin. The setup and
 hold values at the inputs hold for the constraints' ``BUFx2_ASAP7_75t_R``
 drive.
@@ -105,22 +105,22 @@ instance's registers to its neighbour's.
 =======  ======  ===================  ========
 Clock    Corner  Earliest to latest   Mean
 =======  ======  ===================  ========
-clk      SS      286.1 to 347.6 ps    317.4 ps
-clk      TT      224.6 to 273.7 ps    250.6 ps
-clk      FF      192.6 to 235.0 ps    215.7 ps
-cfg_clk  SS      281.2 to 329.3 ps    309.0 ps
-cfg_clk  TT      214.0 to 256.5 ps    241.6 ps
-cfg_clk  FF      178.0 to 217.5 ps    204.6 ps
+clk      SS      286.2 to 347.1 ps    317.6 ps
+clk      TT      224.7 to 273.4 ps    250.8 ps
+clk      FF      192.7 to 234.8 ps    215.9 ps
+cfg_clk  SS      280.8 to 328.9 ps    308.9 ps
+cfg_clk  TT      213.4 to 256.3 ps    241.6 ps
+cfg_clk  FF      177.3 to 217.4 ps    204.6 ps
 =======  ======  ===================  ========
 
-These figures are from the layout of the views (run ``eco-5``), with its own
+These figures are from the layout of the views (run ``signoff-18``), with its own
 extraction, measured by
 ``scripts/clock_check.tcl`` in the functional mode as late arrivals, with the
 5% late derate. They lie above the mean arrivals from which the constraints'
-port budgets count, 293.9 ps for ``clk`` and 287.9 ps for ``cfg_clk`` at SS
+port budgets count, 294.1 ps for ``clk`` and 287.9 ps for ``cfg_clk`` at SS
 (``scripts/port_inside.tcl``). Every register and SRAM clock pin is within the
 350 ps that the requirements set, the latest ``clk`` pin (a tone buffer
-register behind a gate copy) by 2.4 ps, and the skew is at most 61.5 ps.
+register) by 2.9 ps, and the skew is at most 60.9 ps.
 Every clock pin is within the 60 ps clock slew limit at TT (the sign-off's
 ``clocks`` check).
 
@@ -162,7 +162,7 @@ VDD   13.887, 32.270            50 µm              5 × 3
 VSS   38.887, 57.270            50 µm              5 × 3
 ====  ========================  =================  =====
 
-On the testbench workload at TT (run ``eco-5``), the macro draws
+On the testbench workload at TT (run ``signoff-18``), the macro draws
 93.7 mW, of which 34.3 mW is the SRAMs' own figure and 59.4 mW the logic
 (66.9 mW in release 1.2). The static drop is 1.52% on VDD (10.6 mV) and
 1.28% on VSS (8.95 mV). The macro
@@ -187,8 +187,8 @@ On the ``n_`` and ``s_`` ports your side is the neighbouring instance. The
 macro keeps the inside part of every ``n_`` and ``s_`` path within 630 ps of
 the mean arrival, so an abutted pair needs at most 2 × 630 + 27 = 1,287 ps of
 the 1,808.45 ps period. ``scripts/port_inside.tcl`` measures the inside part
-on the layout, and it read at most 373.0 ps (``s_rready``, on the layout
-of run ``eco-5``).
+on the layout, and it read at most 372.8 ps (``s_rready``, on the layout
+of run ``signoff-18``).
 
 ``make column-check`` times the column itself from the views. It writes a
 netlist of four instances ``u0`` to ``u3``, in which each instance's ``s_``
@@ -203,14 +203,14 @@ without a timed setup and hold path. The derate acts on the arcs and not on
 the setup and hold values, which hold the capturing instance's insertion at
 nominal.
 
-On the views of run ``eco-5`` the column closes with wide margins:
+On the views of run ``signoff-18`` the column closes with wide margins:
 
 ==========  ===========  ==========  ===========  ==========
 Direction   Setup at SS  Hold at SS  Setup at FF  Hold at FF
 ==========  ===========  ==========  ===========  ==========
-Southward   +1,214.8 ps  +205.4 ps   +1,492.2 ps  +74.9 ps
-Northward   +1,392.7 ps  +197.0 ps   +1,560.8 ps  +100.4 ps
-Interrupt   +1,367.2 ps  +308.7 ps   +1,571.2 ps  +149.5 ps
+Southward   +1,214.7 ps  +204.6 ps   +1,492.5 ps  +74.1 ps
+Northward   +1,393.1 ps  +196.8 ps   +1,560.8 ps  +100.7 ps
+Interrupt   +1,365.0 ps  +311.0 ps   +1,570.3 ps  +150.5 ps
 ==========  ===========  ==========  ===========  ==========
 
 The worst link takes 566.6 ps at SS from the edge at its clock pin to the

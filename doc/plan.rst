@@ -795,7 +795,7 @@ and 27 ps of uncertainty.
      - ``test=workload``
    * - Logic power on the workload at TT
      - 59.40 mW on the head's layout with the threshold swap (60.1 mW on release 1.3.1's, 66.9 mW before the clock gating of release 1.3)
-     - ``eco-5``
+     - ``signoff-18``
    * - Cycles per 1,000 tones, 3 lanes
      - 4,085
      - ``lanes-3``

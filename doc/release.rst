@@ -91,28 +91,29 @@ What is open
 The head after release 1.3.1
 ----------------------------
 
-The head's flow changes the timing ECO (commits b0b2acd and 2d54ff3) and adds
-a threshold swap for power (commits 840f901 and afe9624). Its layout has not
-had ``make signoff`` from a clean checkout: run ``eco-5`` built it from the
-routed database that a clean build reproduces byte for byte, and the views in
-``views/`` are ``eco-5``'s. The sign-off command gave SIGNOFF FAIL on that
-layout (27 checks passed). On it:
+The head's flow changes the timing ECO (commits b0b2acd and 2d54ff3), adds
+a threshold swap for power (commits 840f901 and afe9624), splits the scan
+enable nets that the ECO's repair makes or changes into parts of at most 24
+sinks (commits be12d02 and 4b03fab), and gives the SLVT flavour to the driver
+of a net with an input over 300 ps of slew (commit 85fd16b). Run
+``signoff-18`` built its layout from a clean checkout with an empty build
+folder (``make gds``, ``make views``, then the sign-off command and the
+project checks, the steps of ``make signoff`` one by one), and the views in
+``views/`` are its own (commit 91fee02). The sign-off command gave SIGNOFF
+OPEN (28 checks passed; open: ``goals``). On it:
 
-* clock slew is met at every clock pin at TT (the sign-off's ``clocks``
-  check), and the ``clk`` insertion is at most 347.6 ps at SS, with 61.5 ps of
-  skew;
+* data slew is met at every pin in both modes, at most 293.0 ps at SS against
+  320 (the sign-off's ``electrical`` check);
+* clock slew is met at every clock pin at TT, at most 58.986 ps against 60,
+  and the ``clk`` insertion is at most 347.1 ps at SS, with 60.9 ps of skew;
 * logic power is 59.40 mW against 57.0 mW, still open;
-* the Liberty models' early side lies up to 45.1 ps below the tables at SS,
-  33.1 ps at TT and 29.3 ps at FF, with 408, 408 and 231 comparisons missing,
+* the Liberty models' early side lies up to 45.2 ps below the tables at SS,
+  33.3 ps at TT and 29.3 ps at FF, with 408, 407 and 233 comparisons missing,
   worse than release 1.3's 44.1 ps and 207 at FF. The cause is
   the timer's smaller pin capacitance on the earliest path, about 3.8% of an
   output's arrival, and at ``n_awready`` an output buffer that shares its net
   with 40 internal loads;
-* 24 scan enable pins read up to 330.8 ps of data slew at SS against the
-  320 ps limit (the sign-off's ``electrical`` check), behind ``wire16180``, a
-  BUFx24_ASAP7_75t_R that the timing ECO's repair put in front of 86 of them;
-  this is not on the pending list and is not mended; a second buffer for
-  part of those pins is the next step.
+* hold at FF is +1.4 ps, on a scan shift path.
 
 The power and the figures that involve the SRAMs rest on their typical-only
 views and are estimates.

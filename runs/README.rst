@@ -419,6 +419,16 @@ and placement parasitics. A dash marks a figure the run did not reach.
      - \-
      - \-
      - 47,911 die
+   * - ``signoff-18``
+     - clean clone of 80a0c5d, brought to be12d02, 4b03fab, 85fd16b and 91fee02 before the stages that read them
+     - make gds, make views, sign-off command and project checks: SIGNOFF OPEN (goals, logic power); ``electrical`` passes; Liberty early side fails
+     - +5.7
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0
+     - 137,313
+     - 47,911 die
 
 .. [#] with the test inputs free, so the shift paths count at the core period.
 
@@ -433,7 +443,7 @@ Records: `synth-1 and lanes-3 <synth-1.rst>`_, `place-1 <place-1.rst>`_,
 `signoff-9 <signoff-9.rst>`_, `signoff-10 and the routing repeat tests <signoff-10.rst>`_,
 `route-6 <route-6.rst>`_, `signoff-11 and signoff-12 <signoff-12.rst>`_,
 `release-1.2 <release-1.2.rst>`_, `power-1 <power-1.rst>`_, `power-2 <power-2.rst>`_, `mutants-3 <mutants-3.rst>`_, `fence-1 <fence-1.rst>`_, `views-2 <views-2.rst>`_, `signoff-13 <signoff-13.rst>`_, `equiv-1 <equiv-1.rst>`_, `signoff-14 and signoff-15 <signoff-15.rst>`_, `power-3 <power-3.rst>`_,
-`signoff-16, eco-3 and eco-4 <eco-4.rst>`_, `eco-5, eco-6 and signoff-17 <eco-5.rst>`_.
+`signoff-16, eco-3 and eco-4 <eco-4.rst>`_, `eco-5, eco-6 and signoff-17 <eco-5.rst>`_, `signoff-18 <signoff-18.rst>`_.
 
 The inside part of the ``n_`` and ``s_`` paths, by ``scripts/port_inside.tcl``,
 was 683.0 ps at ``n_awready`` on ``place-1``, through the reset tree from the

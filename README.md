@@ -29,31 +29,34 @@ layout). Both stand in `signoff/pending` with their figures and causes.
 Release 1.2 (run `signoff-12`, commit 1dbbfc7) is the last signed-off
 release.
 
-**The head's flow is newer than release 1.3.1, and its layout has had no
-sign-off from a clean checkout yet.** The timing ECO judges every clock pin's
-slew at TT, sizes up a slow clock driver and gives groups of far pins a buffer
-or, behind a clock gate, a gate copy of their own (commits b0b2acd and
-2d54ff3). The threshold-swap stage moves logic cells with room in setup to a
-slower flavour for power (commit 840f901) and gives back the swapped cells
-near a path that got worse (commit afe9624). Run `eco-5` built the head's ECO and the swap of
-commit afe9624 on the routed database that a clean build of the head
-reproduces byte for byte, through the GDS, the views, the sign-off command and
-every project check. Its sign-off gave **SIGNOFF FAIL**: `electrical` failed
-on 24 scan enable pins (up to 330.8 ps of slew at SS against 320), which hang
-on `wire16180`, a BUFx24_ASAP7_75t_R that the ECO's repair put in front of 86
-of them, and `clocks` failed only on the pending row for clock slew, which
-nothing failed under any more and which is removed. Clock slew is met at
-every pin, the logic power is 59.40 mW, and the Liberty check's early side
-still misses (45.1 ps at SS). The views in `views/` are `eco-5`'s. A clean
-build of the head (run `signoff-17`) equalled `eco-5`'s build through the
-ECO's global route and was killed for memory in the ECO's detailed routing,
-so it did not reach the sign-off command. The split
-rule of release 1.3.1 (a leaf wire whose slew grows by more than 25 ps at SS)
-is replaced inside `flow/lib/eco.tcl`; it runs at commit 4ffa039.
+**The head's layout has had the sign-off from a clean checkout (run
+`signoff-18`) and gave SIGNOFF OPEN: 28 checks passed, and only `goals`
+(logic power, 59.40 mW against 57.0) is open, on the pending list.** A
+clean clone of commit 80a0c5d built it with `make gds THREADS=8` from an
+empty build folder, taking in the flow commits be12d02, 4b03fab and 85fd16b
+before the stages that read them; then `make views`, whose views are
+committed (91fee02), and the sign-off command and `make project-checks`, the
+steps of `make signoff` run one by one so that the views could be committed
+first. Of the project checks only `liberty-check` fails, on the early side,
+which the pending list holds.
 
-![Layout of mld](runs/eco-5.png)
+The head's flow differs from release 1.3.1's in the timing ECO and the
+threshold-swap stage. The timing ECO judges every clock pin's slew at TT,
+sizes up a slow clock driver and gives groups of far pins a buffer or, behind
+a clock gate, a gate copy of their own (commits b0b2acd and 2d54ff3). It cuts
+every net of the scan enable tree whose driver its repair made or changed and
+that has more than 24 sinks into parts of at most 24, each with a
+BUFx8_ASAP7_75t_R (commits be12d02 and 4b03fab). The threshold-swap stage
+moves logic cells with room in setup to a slower flavour for power (commit
+840f901), gives back the swapped cells near a path that got worse (commit
+afe9624), and gives the SLVT flavour to the driver of a net with an input
+over 300 ps of slew at SS or FF (commit 85fd16b). The split rule of release
+1.3.1 (a leaf wire whose slew grows by more than 25 ps at SS) is replaced
+inside `flow/lib/eco.tcl`; it runs at commit 4ffa039.
 
-Routed layout of the head, from run `eco-5` (release 1.3.1's is
+![Layout of mld](runs/signoff-18.png)
+
+Routed layout of the head, from run `signoff-18` (release 1.3.1's is
 `runs/signoff-15.png`). SRAMs are dark grey, the QR red,
 the lanes blue, cyan, green and violet, the minimum trees orange, the LLR
 unit pink, the tone and factor buffer registers brown, configuration black
@@ -64,50 +67,47 @@ and other logic light grey.
 Times are at SS (0.63 V, 100 C) with 5% OCV and extracted parasitics unless a
 row says otherwise. SRAM timing and power rest on the kit's typical-only
 views, so figures that involve them are estimates. The figures are the head's
-layout, run `eco-5` (commit afe9624; the views' commit is b4d2d81). It
-starts from the routed database of run `signoff-16`, which the clean builds
-`signoff-15`, `signoff-16` and `signoff-17` reproduce byte for byte, so it is
-not a build from an empty build folder. Release 1.3.1's figures are in run
-`signoff-15`.
+layout, run `signoff-18` (built from a clean checkout at commit 85fd16b; the
+views' commit is 91fee02). Release 1.3.1's figures are in run `signoff-15`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, from an empty build folder | SIGNOFF PASS | **not yet run for the head**: `eco-5` gave SIGNOFF FAIL, 27 checks passed; `electrical` (data slew) failed, `clocks` failed only on the pending row that the slew no longer needs, and `goals` (logic power) is open; release 1.3.1 gave SIGNOFF OPEN (`signoff-15`) | `eco-5`, afe9624 |
-| Logic power (`power_mw` less `macro_power_mw`) | at most 57.0 mW | **59.40 mW** at TT on the workload (60.1 mW in release 1.3.1, 59.7 mW in release 1.3); pending | `eco-5`, afe9624 |
-| Core clock setup | 904.225 ps | +8.1 ps at SS | `eco-5`, afe9624 |
-| Hold at SS, TT and FF | no miss | +2.0 ps at FF, +8.6 ps at TT, +15.0 ps at SS, on a scan shift path | `eco-5`, afe9624 |
-| Clock insertion | at most 350 ps | `clk` 286.1 to 347.6 ps, `cfg_clk` 281.2 to 329.3 ps at SS; TT and FF lower | `eco-5`, `scripts/clock_check.tcl` |
-| Clock skew | at most 80 ps | 61.5 ps (`clk`), 48.1 ps (`cfg_clk`) at SS | `eco-5`, `scripts/clock_check.tcl` |
-| Clock slew | at most 60 ps at TT | met at every one of 17,512 clock pins in both modes (94.1 ps on 8 pins in release 1.3.1) | `eco-5` (`clocks`) |
-| Data slew | the Liberty limits | **fails**: 24 scan enable pins up to 330.8 ps at SS and TT against 320, 30 pins up to 348.2 ps at FF, behind `wire16180`; not on the pending list | `eco-5`, afe9624 |
-| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `eco-5`, `test=workload` |
-| Bit-exact LLRs | every beat equals the model | 16 of 16 bench items pass on the RTL, and the netlists in `gatesim` (24 of 24) | `eco-5` (`bench`, `gatesim`) |
-| Coverage | 90% of lines and branches | 100% and 100% | `eco-5` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (2 and 2 more equivalent); the 4 survivors are the ones that the proofs in `formal/` cover | `eco-5`, `mutants-3` |
-| Netlist against the synthesized netlist and the RTL (`equiv`, `rtl`) | every register proved, waivers only where their reasons hold | both pass with the waivers narrowed to their reasons (four constant slot descriptor bits, `scan_en` held at 0); in `rtl`, 3 of 54,413 compare points, in 3 QR registers, rest on 20,000 random cycles | `eco-5` |
-| Cells | about 50,000 (estimate), lock 100,000 | 127,918 synthesized, 137,261 placed | `eco-5` |
-| Die area | at most 47,911 um2, 4:3 at 53% | 252.774 x 189.540 um, 47,911 um2 | `eco-5` |
-| SLVT share | at most 35% of cells | 15.2% (20,837 of 137,261) | `eco-5`, `scripts/check_floorplan.tcl` |
-| Inside part of `n_` and `s_` paths | at most 630 ps | 373.0 ps at `s_rready` | `eco-5`, `scripts/port_inside.tcl` |
-| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `eco-5`, `scripts/check_pin_match.tcl` |
-| Liberty against the macro | within 3% or 10 ps | **open**: latest arrival, transition, setup, hold and insertion agree at every point at SS, TT and FF; the earliest arrival at an output lies up to 45.1 ps (SS), 33.1 ps (TT) and 29.3 ps (FF) below its table, so 408, 408 and 231 of 2,576 comparisons miss; pending | `eco-5`, `scripts/liberty_check.tcl` |
-| Committed views equal the rebuilt ones | `rebuilt` passes | 7 of 7 equal: the committed views are this build's | `eco-5`, b4d2d81 |
-| Column of four | no miss on the links | setup +1,214.8 ps, hold +197.0 ps at SS, hold +74.9 ps at FF | `eco-5`, `scripts/column_check.tcl` |
-| Scan | 16 chains, one clock each, within 10% | 16 chains, longest 1,144 flops; shift passes on every chain of the final netlist | `eco-5`, `scripts/scan_shift.tcl` |
-| Control outputs after reset | none unknown | none on RTL and synthesized netlist | `eco-5`, `scripts/reset_xcheck.tcl` |
-| IR drop, per rail | at most 2% | VDD 1.52%, VSS 1.28% | `eco-5` |
-| Power | none set apart from the logic power goal | 93.7 mW at TT on the workload (94.5 mW in release 1.3.1) | `eco-5`, afe9624 |
-| DRC, LVS | no marker beyond a stock block's | pass, no open, short or rule violation (DRC on a sample of windows; LVS as a metal trace, since the kit has no LVS deck) | `eco-5` |
+| Sign-off, from an empty build folder | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks passed; `goals` (logic power) is open, on the pending list; not signed off | `signoff-18`, 85fd16b |
+| Logic power (`power_mw` less `macro_power_mw`) | at most 57.0 mW | **59.40 mW** at TT on the workload (60.1 mW in release 1.3.1, 59.7 mW in release 1.3); pending | `signoff-18`, 85fd16b |
+| Core clock setup | 904.225 ps | +5.7 ps at SS | `signoff-18`, 85fd16b |
+| Hold at SS, TT and FF | no miss | +1.4 ps at FF and +8.7 ps at TT on a scan shift path, +15.8 ps at SS | `signoff-18`, 85fd16b |
+| Clock insertion | at most 350 ps | `clk` 286.2 to 347.1 ps, `cfg_clk` 280.8 to 328.9 ps at SS; TT and FF lower | `signoff-18`, `scripts/clock_check.tcl` |
+| Clock skew | at most 80 ps | 60.9 ps (`clk`), 48.1 ps (`cfg_clk`) at SS | `signoff-18`, `scripts/clock_check.tcl` |
+| Clock slew | at most 60 ps at TT | 58.986 ps at most, over all 17,512 clock pins in both modes (94.1 ps on 8 pins in release 1.3.1) | `signoff-18` (`clocks`) |
+| Data slew | the Liberty limits (320 ps) | at most 293.0 ps at SS (`_128249_/E`), 256.5 ps at TT and 266.1 ps at FF (a scan enable pin of the minimum tree), in both modes | `signoff-18` (`electrical`) |
+| Throughput | at most 4,018 cycles per 1,000 tones | 3,085 | `signoff-18`, `test=workload` |
+| Bit-exact LLRs | every beat equals the model | 16 of 16 bench items pass on the RTL, and the netlists in `gatesim` (24 of 24) | `signoff-18` (`bench`, `gatesim`) |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff-18` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (2 and 2 more equivalent); the 4 survivors are the ones that the proofs in `formal/` cover | `signoff-18`, `mutants-3` |
+| Netlist against the synthesized netlist and the RTL (`equiv`, `rtl`) | every register proved, waivers only where their reasons hold | both pass with the waivers narrowed to their reasons (four constant slot descriptor bits, `scan_en` held at 0); in `rtl`, 3 of 54,413 compare points, in 3 QR registers, rest on 20,000 random cycles | `signoff-18` |
+| Cells | about 50,000 (estimate), lock 100,000 | 127,918 synthesized, 137,313 placed | `signoff-18` |
+| Die area | at most 47,911 um2, 4:3 at 53% | 252.774 x 189.540 um, 47,911 um2 | `signoff-18` |
+| SLVT share | at most 35% of cells | 15.2% (20,858 of 137,313) | `signoff-18`, `scripts/check_floorplan.tcl` |
+| Inside part of `n_` and `s_` paths | at most 630 ps | 372.8 ps at `s_rready` | `signoff-18`, `scripts/port_inside.tcl` |
+| North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `signoff-18`, `scripts/check_pin_match.tcl` |
+| Liberty against the macro | within 3% or 10 ps | **open**: latest arrival, transition, setup, hold and insertion agree at every point at SS, TT and FF; the earliest arrival at an output lies up to 45.2 ps (SS), 33.3 ps (TT) and 29.3 ps (FF) below its table, so 408, 407 and 233 of 2,576 comparisons miss; pending | `signoff-18`, `scripts/liberty_check.tcl` |
+| Committed views equal the rebuilt ones | `rebuilt` passes | 7 of 7 equal: the committed views are this build's | `signoff-18`, 91fee02 |
+| Column of four | no miss on the links | setup +1,214.7 ps, hold +196.8 ps at SS, hold +74.1 ps at FF | `signoff-18`, `scripts/column_check.tcl` |
+| Scan | 16 chains, one clock each, within 10% | 16 chains, longest 1,144 flops; shift passes on every chain of the final netlist | `signoff-18`, `scripts/scan_shift.tcl` |
+| Control outputs after reset | none unknown | none on RTL and synthesized netlist | `signoff-18`, `scripts/reset_xcheck.tcl` |
+| IR drop, per rail | at most 2% | VDD 1.52%, VSS 1.28% | `signoff-18` |
+| Power | none set apart from the logic power goal | 93.7 mW at TT on the workload (94.5 mW in release 1.3.1) | `signoff-18`, 85fd16b |
+| DRC, LVS | no marker beyond a stock block's | pass, no open, short or rule violation (DRC on a sample of windows; LVS as a metal trace, since the kit has no LVS deck) | `signoff-18` |
 
 Logic power by unit and group, from the sign-off's power table
-(`scripts/power_breakdown.py`; runs `power-1`, `signoff-13`, `signoff-15` and `eco-5`):
+(`scripts/power_breakdown.py`; runs `power-1`, `signoff-13`, `signoff-15` and `signoff-18`):
 
-| mW | Release 1.2 | Release 1.3 | Release 1.3.1 | Head (`eco-5`) |
+| mW | Release 1.2 | Release 1.3 | Release 1.3.1 | Head (`signoff-18`) |
 |---|---|---|---|---|
-| QR: logic, registers, clock gates | 12.66, 11.80, 2.54 | 12.38, 10.19, 2.21 | 12.33, 10.19, 2.19 | 12.13, 10.18, 2.19 |
-| Four lanes: logic, registers, clock gates | 15.73, 8.53, 1.67 | 12.04, 7.17, 1.48 | 12.18, 7.21, 1.43 | 11.81, 7.21, 1.43 |
+| QR: logic, registers, clock gates | 12.66, 11.80, 2.54 | 12.38, 10.19, 2.21 | 12.33, 10.19, 2.19 | 12.13, 10.19, 2.19 |
+| Four lanes: logic, registers, clock gates | 15.73, 8.53, 1.67 | 12.04, 7.17, 1.48 | 12.18, 7.21, 1.43 | 11.82, 7.21, 1.43 |
 | Clock tree buffers | 4.52 | 4.55 | 4.95 | 4.83 |
-| Everything else | 9.41 | 9.68 | 9.66 | 9.62 |
+| Everything else | 9.41 | 9.68 | 9.66 | 9.60 |
 | Logic power | 66.86 | 59.70 | 60.13 | 59.40 |
 
 ## Release 1.3.1
@@ -116,7 +116,7 @@ The release holds the RTL, the testbench, the flow that builds the layout
 from a clean checkout, the sign-off configuration, and the hand-off views in
 `views/` (abstract LEF, Liberty at SS, TT and FF, the functional and scan
 shift SDC, and the pin-order file). The views in the tree are now those of
-the head's layout (run `eco-5`); release 1.3.1's are at commit 4ffa039. `make views` also writes the GDS, the
+the head's layout (run `signoff-18`); release 1.3.1's are at commit 4ffa039. `make views` also writes the GDS, the
 netlist and the SPEF of each corner into `build/mld/views/`. The integration
 notes (`doc/integration.rst`) tell you how to place and clock the macro, and
 the release note (`doc/release.rst`) lists what was run for this release and
@@ -146,7 +146,10 @@ and routing layers, the Liberty models against the macro's own timing, and a
 column of four instances). One run from an empty build folder took 5 h 22 min
 through the sign-off command with 8 threads (run `signoff-15`), with another build's sign-off and checks
 and one `make ci` on the machine's 15 cores for its first 2 h 26 min. The project
-checks take about 20 minutes more. Run `signoff-17` reached the end of the
+checks take about 20 minutes more. Run `signoff-18`, alone on the machine,
+reached the GDS in 2 h 53 min (its threshold swap, fill and GDS ran once
+more, 15 min, after a flow change), the views took 16 min, and the sign-off command 58 min with the
+project checks beside it. Run `signoff-17` reached the end of the
 ECO's global route after 3 h 50 min, beside two scratch builds and their
 sign-off runs. The time follows the machine's load, so allow 5 to 6 hours. The views and the Liberty check now run their three
 corners side by side (the views took 20 minutes in run `eco-3`, against 28).
@@ -196,7 +199,7 @@ Neither release 1.3.1 nor the head's layout is signed off. `signoff/pending`
 holds two rows:
 
 - **Logic power** (`mld:goals:logic_power_mw`): 59.40 mW on the head's
-  layout (run `eco-5`) against at most 57.0 mW. Four attempts were made. A
+  layout (run `signoff-18`) against at most 57.0 mW. Four attempts were made. A
   clock gate for each QR stage with lane stages held for empty and pruned
   slots estimated 63.2 mW after the tree, sizing recovery on release 1.2's
   routed database saved 0.2 mW and was not kept, and a ring for the QR's
@@ -211,33 +214,18 @@ holds two rows:
   zero-delay activity cannot judge.
 - **Liberty early side** (`liberty_check`, the project's own check): each
   clock-to-output table holds the latest arrival, which a timer also uses
-  for hold. The earliest arrival lies up to 45.1 ps lower at SS (33.1 ps at
-  TT, 29.3 ps at FF) on the head's layout, so 408, 408 and 231 of 2,576
-  comparisons miss (run `eco-5`; release 1.3: 44.1 ps, 408, 407 and 207).
+  for hold. The earliest arrival lies up to 45.2 ps lower at SS (33.3 ps at
+  TT, 29.3 ps at FF) on the head's layout, so 408, 407 and 233 of 2,576
+  comparisons miss (run `signoff-18`; release 1.3: 44.1 ps, 408, 407 and 207).
   Every other table agrees. The gap comes from the timer taking each pin's
   larger capacitance on the latest path and the smaller on the earliest,
   about 3.8% of an output's arrival with no derates, against a bar of 3% or
   10 ps. The largest is at `n_awready`, whose output buffer hangs on a net
   that a BUFx3 drives to 40 internal loads, 20 of them NOR2x1 inputs of 0.59
   to 1.10 fF, so the net reads 27.0 fF on the earliest path and 39.2 fF on
-  the latest. An output buffer with a driver of its own would take that net
+  the latest (run `eco-5`). An output buffer with a driver of its own would take that net
   off the path; an early model for each corner would close the rest. Neither
   is built.
-
-The head's layout also fails the sign-off's `electrical` check, which is not on
-the pending list:
-
-- **Data slew on scan enable**: 24 scan enable pins of the minimum tree's
-  first level and of lanes 0 and 1 read up to 330.8 ps of slew at SS and TT
-  against the Liberty limit of 320 ps, and 30 pins up to 348.2 ps at FF, in
-  both modes (run `eco-5`). They hang on `wire16180`, a BUFx24_ASAP7_75t_R
-  that the timing ECO's repair put in front of 86 scan enable pins; the
-  routed net gives them that slew. A BUFx24_ASAP7_75t_R with 86 loads before the same
-  register's pin passed on run `eco-3`'s routing. Leaving the buffers above it on their flavour changed the slew by
-  0.1 ps (run `eco-6`, reverted). OpenSTA at SS on the same layout reads
-  323.9 ps with an LVT and 319.7 ps with an SLVT flavour of that buffer, so a
-  flavour alone does not leave room at FF: a second buffer for half of the
-  86 pins, by the ECO, is the next step; it is not built.
 
 What else remains:
 
@@ -250,12 +238,21 @@ What else remains:
   `rtl`, 3 QR registers (`u_qr.g_s12[0].stage_in[20]`,
   `u_qr.g_s12[1].stage_in[21]`, `u_qr.hold_q[16]`) are undecided by the
   proof and rest on 20,000 random cycles, which no waiver reaches.
-- The hold slack at FF is +2.0 ps on the head's layout, on the scan
-  shift path into `u_tone_in.entry_cfg[12]_reg/SI`, which no threshold swap
-  of a clock buffer mends (+4.3 ps in release 1.3.1). Every input whose hold
+- The hold slack at FF is +1.4 ps on the head's layout (run `signoff-18`),
+  on the scan shift path into `u_tone_in.entry_cfg[12]_reg/SI`, which no
+  threshold swap of a clock buffer mends (+4.3 ps in release 1.3.1). Every input whose hold
   at FF read under 20 ps in the timing ECO got a hold buffer at its pin (144
   in run `eco-4`'s ECO), except `llr_ready`, whose setup had no room for one;
   it read 16.8 ps there.
+- Data slew is met with 27 ps in hand at SS (293.0 ps against 320, run
+  `signoff-18`). The ECO splits only the scan enable nets whose driver its
+  repair made or changed, and the threshold-swap stage judges slew with this
+  tool's extraction, which read the sign-off's 329.5 ps on the clock gate
+  enable that it mended but 299 ps where the sign-off read 345 ps on the
+  scan enable leaves of run `route-3`. A net that the ECO's routing makes
+  slower than both rules see would show only in the sign-off.
+- The clock slew at TT is 58.986 ps against 60 (run `signoff-18`), at a tone
+  buffer register behind a gate copy.
 - Only one detailed routing session fits in memory at a time (about 21 GB
   each, on a machine with 47 GB), and not beside much else: the ECO's
   routing of run `signoff-17` was killed for memory beside two sign-off
