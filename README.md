@@ -131,11 +131,12 @@ global placement and scan stitching with the floorplan, pin-match, bump and
 constraint checks and the sign-off command's early run. On a clean checkout
 with an empty home folder it took 9 minutes 39 seconds on this machine's 15
 cores (commit bb9e71b), 20 minutes 55 seconds beside a layout build of 8
-threads and another build's sign-off checks (commit 50511b9), and 29 minutes
+threads and another build's sign-off checks (commit 50511b9), 29 minutes
 3 seconds beside an ECO's detailed routing of 8 threads and another build's
-sign-off command (commit 2d54ff3), and 29 minutes 9 seconds beside a sign-off
-run and a detailed routing (commit fee8d5f; later commits change only the
-threshold swap, the views, the documents and the pending rows).
+sign-off command (commit 2d54ff3), 29 minutes 9 seconds beside a sign-off
+run and a detailed routing (commit fee8d5f), and 15 minutes 5 seconds alone
+(commit 91fee02; the later commit changes only documents, records and the
+pending rows).
 
 `make signoff` rebuilds the level from a clean checkout to the GDS in
 `build/mld/final/`, builds the hand-off views, runs `signoff run
