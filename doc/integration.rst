@@ -53,7 +53,7 @@ Each clock-to-output table is indexed by the load on the pin plus the pin's
 own capacitance, which your timer adds, and gives the macro's latest arrival
 and slew at the pin, through its own port wire, at that load. The same
 table serves your hold checks, but the earliest arrival at an output lies
-below it by up to 45.2 ps at SS, 33.3 ps at TT and 29.3 ps at FF (run
+below it by up to 45.5 ps at SS, 33.6 ps at TT and 29.3 ps at FF (run
 ``signoff-18``), so the models read the outputs late for hold. Time hold on the
 outputs with the netlist and its SPEF, or allow that margin. The setup and
 hold values at the inputs hold for the constraints' ``BUFx2_ASAP7_75t_R``

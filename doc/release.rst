@@ -59,7 +59,7 @@ What was run
   373.2 ps), pin match on the layout, the LEF and the pin-order file,
   floorplan and SLVT share (22.9%), and the column of four at SS and FF
   passed. The Liberty check failed on the early side of the output tables
-  only (up to 45.2 ps at SS), which is listed as open.
+  only, which is listed as open below.
 * Run ``signoff-14`` is a build of the same flow, resumed after the ECO
   fix; its views are the committed ones.
 * ``make ci`` on a clean clone with an empty home folder (commit 50511b9):
@@ -83,7 +83,9 @@ What is open
   98 µm from its buffer, and two tone input registers 42 µm from their gate
   copies. The ECO's split of leaf wires takes none of them.
 * The Liberty models' early side: the earliest arrival at an output lies
-  up to 45.2 ps below the table at SS (run ``signoff-14``).
+  up to 45.2 ps below the table at SS, as recorded for run ``signoff-14``.
+  That run's log is not kept, so the figure was not compared with the
+  check's summary row, which gives the largest gap at any table point.
 * Clock insertion: the latest ``cfg_clk`` register, one of the
   ``forward_rdata`` registers behind the ECO's split buffers, is 0.5 ps
   under the 350 ps limit at SS.
@@ -107,8 +109,8 @@ OPEN (28 checks passed; open: ``goals``). On it:
 * clock slew is met at every clock pin at TT, at most 58.986 ps against 60,
   and the ``clk`` insertion is at most 347.1 ps at SS, with 60.9 ps of skew;
 * logic power is 59.40 mW against 57.0 mW, still open;
-* the Liberty models' early side lies up to 45.2 ps below the tables at SS,
-  33.3 ps at TT and 29.3 ps at FF, with 408, 407 and 233 comparisons missing,
+* the Liberty models' early side lies up to 45.5 ps below the tables at SS,
+  33.6 ps at TT and 29.3 ps at FF, with 408, 407 and 233 comparisons missing,
   worse than release 1.3's 44.1 ps and 207 at FF. The cause is
   the timer's smaller pin capacitance on the earliest path, about 3.8% of an
   output's arrival, and at ``n_awready`` an output buffer that shares its net

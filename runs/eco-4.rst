@@ -49,7 +49,7 @@ Logic power at TT                       59.70 mW                       60.13 mW 
 ``clk`` insertion at SS (limit 350)     297.3 to 339.9 ps              295.5 to 346.3 ps                296.7 to **370.8 ps**, fails
 ``cfg_clk`` insertion at SS             298.4 to 328.5 ps              294.5 to 349.5 ps                282.9 to 330.2 ps
 Clock skew at SS, ``clk``/``cfg_clk``   42.6 / 30.1 ps                 50.9 / 54.9 ps                   74.1 / 47.3 ps
-Liberty early side, SS / TT / FF        44.1 / 30.9 / 26.2 ps          45.2 / 32.9 / 28.5 ps            45.2 / 32.9 / 28.6 ps
+Liberty early side, SS / TT / FF [#l]_  44.1 / 30.9 / 26.2 ps          45.2 / 32.9 / 28.5 ps            45.2 / 32.9 / 28.6 ps
 Liberty comparisons missed, SS/TT/FF    408 / 407 / 207                408 / 407 / 231                  408 / 408 / 228
 SLVT share                              \-                             22.9%                            15.3%
 ======================================  =============================  ===============================  =============================
@@ -63,6 +63,13 @@ SLVT share                              \-                             22.9%    
    ``scripts/power_breakdown.py``: QR 12.13, 10.19 and 2.19 mW (logic, registers,
    clock gates), four lanes 11.84, 7.21 and 1.43 mW, clock tree buffers 4.81 mW
    (4.95 in ``signoff-15``), everything else 9.60 mW.
+.. [#l] The SS figure of ``signoff-13`` is the check's summary row (largest
+   difference of each arc type), quoted in that run's record. The other figures
+   of this row may have been read from the per-pin rows of ``n_awready``, which
+   show the pin's point furthest over its bar rather than its largest gap; on
+   run ``signoff-18`` the summary rows were 0.3 ps higher than those rows at SS
+   and TT. The logs of these runs are not kept, so the figures were not compared
+   with their summary rows.
 
 The clock check (``scripts/clock_check.tcl``) failed on ``clk`` insertion at
 SS: 370.8 ps at ``u_tone_in.g_entry[1].last_q_reg``, against 350. That register

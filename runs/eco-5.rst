@@ -92,10 +92,16 @@ Pin match and floorplan                 121 pairs on the layout, the LEF and the
                                         floorplan targets passed
 Liberty check                           fails on the early side only: 45.1 / 33.1 / 29.3 ps at
                                         SS / TT / FF (``n_awready``), 408 / 408 / 231 of 2,576
-                                        comparisons
+                                        comparisons [#l]_
 Column of four                          setup +1,214.8 ps, hold +197.0 ps at SS; hold +74.9 ps
                                         at FF
 ======================================  =======================================================
+
+.. [#l] These gaps may have been read from the per-pin rows of ``n_awready``,
+   which show the pin's point furthest over its bar rather than its largest gap
+   (the check's summary row); on run ``signoff-18`` the summary rows were 0.3 ps
+   higher than those rows at SS and TT. This run's log is not kept, so they were
+   not compared.
 
 The latest ``clk`` register is ``u_tone_buffer.g_table[0].g_entry[4].entry_q[10]_reg``
 behind its gate copy, 2.4 ps under the 350 ps limit; the two tone input

@@ -170,7 +170,11 @@ In ``signoff-14``, on the same files, ``make project-checks`` ended with
   +85.0 ps at FF;
 * the Liberty check failed on the early side of the output tables only:
   408 of 2,576 comparisons at SS (up to 45.2 ps, ``n_awready``), 407 at TT
-  (32.9 ps) and 231 at FF (28.5 ps).
+  (32.9 ps) and 231 at FF (28.5 ps). These gaps may have been read from
+  the per-pin rows of ``n_awready``, which show the pin's point furthest over
+  its bar rather than its largest gap (the check's summary row); on run
+  ``signoff-18`` the summary rows were 0.3 ps higher than those rows at SS
+  and TT. This run's log is not kept, so they were not compared.
 
 Not run
 -------

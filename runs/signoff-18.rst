@@ -82,7 +82,24 @@ reset, clock insertion and skew (``clk`` 286.2 to 347.1 ps at SS, skew
 the port paths (372.8 ps at ``s_rready``), pin match, floorplan and SLVT
 share (15.2%), views and the column (SS setup +1,214.7 ps and hold +196.8
 ps, FF hold +74.1 ps) passed. ``liberty-check`` failed on the early side
-only, as listed in the pending rows: 45.2, 33.3 and 29.3 ps at SS, TT and FF,
-408, 407 and 233 of 2,576 comparisons over the bar.
+only, as listed in the pending rows. Its summary rows (largest difference
+of each arc type) read::
+
+   SS  rising_edge  earliest  408  408 n_awready  cell_rise  92.16  -  45.5
+   TT  rising_edge  earliest  408  407 n_awready  cell_fall  92.16  -  33.6
+   FF  rising_edge  earliest  408  233 n_awready  cell_fall  23.04  -  29.3
+
+so the earliest arrival lies up to 45.5, 33.6 and 29.3 ps below the tables
+at SS, TT and FF, and 408, 407 and 233 of 2,576 comparisons are over the bar.
+
+Correction: this record, the README, the integration and release notes and
+the pending row first gave 45.2, 33.3 and 29.3 ps. Those figures were read
+from the per-pin rows of ``n_awready`` (45.2 ps at SS, cell_rise, and
+33.3 ps at TT, cell_fall, both at 2.88 fF). A per-pin row shows the pin's
+point that lies furthest over its bar (3% of the table value or 10 ps), not
+its largest gap; at 92.16 fF the table value and so the bar are larger. The
+largest gap, which is the margin an integrator allows for hold, is the
+summary row's. The counts were right. The summary rows above are read
+from this run's own logs of the check at SS, TT and FF.
 
 The picture is ``signoff-18.png``, from the final DEF.

@@ -90,7 +90,7 @@ views' commit is 91fee02). Release 1.3.1's figures are in run `signoff-15`.
 | SLVT share | at most 35% of cells | 15.2% (20,858 of 137,313) | `signoff-18`, `scripts/check_floorplan.tcl` |
 | Inside part of `n_` and `s_` paths | at most 630 ps | 372.8 ps at `s_rready` | `signoff-18`, `scripts/port_inside.tcl` |
 | North and south pin match | every `s_` pin below its `n_` twin | 121 of 121 pairs on the layout, the LEF and the pin order | `signoff-18`, `scripts/check_pin_match.tcl` |
-| Liberty against the macro | within 3% or 10 ps | **open**: latest arrival, transition, setup, hold and insertion agree at every point at SS, TT and FF; the earliest arrival at an output lies up to 45.2 ps (SS), 33.3 ps (TT) and 29.3 ps (FF) below its table, so 408, 407 and 233 of 2,576 comparisons miss; pending | `signoff-18`, `scripts/liberty_check.tcl` |
+| Liberty against the macro | within 3% or 10 ps | **open**: latest arrival, transition, setup, hold and insertion agree at every point at SS, TT and FF; the earliest arrival at an output lies up to 45.5 ps (SS), 33.6 ps (TT) and 29.3 ps (FF) below its table, so 408, 407 and 233 of 2,576 comparisons miss; pending | `signoff-18`, `scripts/liberty_check.tcl` |
 | Committed views equal the rebuilt ones | `rebuilt` passes | 7 of 7 equal: the committed views are this build's | `signoff-18`, 91fee02 |
 | Column of four | no miss on the links | setup +1,214.7 ps, hold +196.8 ps at SS, hold +74.1 ps at FF | `signoff-18`, `scripts/column_check.tcl` |
 | Scan | 16 chains, one clock each, within 10% | 16 chains, longest 1,144 flops; shift passes on every chain of the final netlist | `signoff-18`, `scripts/scan_shift.tcl` |
@@ -215,9 +215,10 @@ holds two rows:
   zero-delay activity cannot judge.
 - **Liberty early side** (`liberty_check`, the project's own check): each
   clock-to-output table holds the latest arrival, which a timer also uses
-  for hold. The earliest arrival lies up to 45.2 ps lower at SS (33.3 ps at
-  TT, 29.3 ps at FF) on the head's layout, so 408, 407 and 233 of 2,576
-  comparisons miss (run `signoff-18`; release 1.3: 44.1 ps, 408, 407 and 207).
+  for hold. The earliest arrival lies below it by the gaps and with the
+  misses that the targets table gives (row "Liberty against the macro", run
+  `signoff-18`), more than in release 1.3 (44.1 ps at SS; 408, 407 and 207
+  comparisons missed).
   Every other table agrees. The gap comes from the timer taking each pin's
   larger capacitance on the latest path and the smaller on the earliest,
   about 3.8% of an output's arrival with no derates, against a bar of 3% or
